@@ -1,0 +1,349 @@
+Retry re-timing engine plan
+===========================
+
+The engine re-times one sector of raw read-channel samples per replay. Samples
+arrive on the buffer manager's clock (clk_bm), are written into one of three
+sample windows, and run through a forward phase loop as they load. A backward
+phase loop then runs over each finished window from its end, and the two phase
+estimates are spliced near the window's midpoint into one trajectory. An
+output stage re-samples the window on that trajectory and streams 8-bit samples
+back to the buffer manager. The core runs at one sample per cycle on clk_ch
+(83.3 MHz) or clk_ref (50 MHz), chosen by a glitch-free clock mux.
+
+The block is one flat level, ``retime_engine``, in sky130hd with six of the
+kit's OpenRAM macros. Its ports, registers and arithmetic are given in the
+interface specification. This document gives the structure, clocking,
+floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``retime_engine``
+     - all
+     - top, instances and wiring only
+   * - ``clock_mux``
+     - clk_ch, clk_ref, scan_clk
+     - glitch-free mux from library cells with token handover and test branch
+   * - ``clock_test_override``
+     - clk_bm, clk_cfg, scan_clk
+     - test branch to ``scan_clk`` at the clk_bm and clk_cfg roots
+   * - ``clock_gate``
+     - any
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp_4``
+   * - ``synchronizer``, ``reset_synchronizer``
+     - any
+     - two-flop chains
+   * - ``window_memory``, ``trajectory_memory``
+     - core, ungated
+     - wrappers of the 1024x8 and 512x32 macros with the read-data register
+   * - ``stream_fifo``
+     - clk_bm and core
+     - asynchronous FIFO, Gray pointers, 8 entries of 65 bits, two instances
+   * - ``input_port``, ``output_port``
+     - clk_bm
+     - stream ports, open-sector flags, discard and closing beat after a core
+       reset
+   * - ``done_pulse``
+     - clk_bm
+     - done interrupt, three clk_bm cycles
+   * - ``ring_node``
+     - clk_cfg and core
+     - ring node, register file, configuration and status crossings
+   * - ``sample_unpacker``
+     - core, ungated
+     - 64-bit beats to one 6-bit sample per cycle
+   * - ``window_sequencer``
+     - core, ungated
+     - window roles and rotation, load writes, lead-in and lead-out samples,
+       sector end, root gate enables, memory routing, status counts
+   * - ``phase_loop``
+     - core, load or backward root
+     - interpolator, timing detector, loop filter and phase accumulator
+   * - ``polyphase_interpolator``
+     - core
+     - TAPS-tap, 32-phase interpolator with ``coefficient_table``, three
+       instances
+   * - ``timing_detector``, ``loop_filter``, ``phase_accumulator``
+     - core
+     - ternary slicer and Mueller-Muller error, second-order loop, 16-bit NCO
+   * - ``trajectory_splice``
+     - core, backward root
+     - backward pass, agreement search and 64-entry splice buffer
+   * - ``output_stage``
+     - core, output root
+     - trajectory reads, wrap correction and the output interpolator
+   * - ``output_packer``
+     - core, output root
+     - eight 8-bit samples per beat
+
+``TAPS`` is the length of every interpolator. Throughput does not depend on
+it. It is set once, after the first synthesis, to the value whose cell count
+comes nearest the planned 35,000 cells.
+
+Memories and window rotation
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_window[0..2]``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - one window of 1,024 samples, one sample per word
+   * - ``u_trajectory[0..2]``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - the window's 1,024 phases, two per word, even position in bits 15:0
+
+Only port 0 of each macro is used, and port 1 is tied off, because no role
+needs more than one access per macro per cycle. Slot s is the pair
+``u_window[s]`` and ``u_trajectory[s]``. The slots rotate through three roles
+when all three are finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Engine
+     - Window macro
+     - Trajectory macro
+   * - load
+     - unpacker and forward loop
+     - one write per sample
+     - one word write per two positions
+   * - backward
+     - backward loop and splice
+     - one read per cycle, descending
+     - direct writes, region reads, then splice writes
+   * - output
+     - output stage
+     - one read per cycle, ascending
+     - one word read per two positions
+
+The forward loop finishes a window's last TAPS/2 positions only when the next
+window's first samples arrive, or the TAPS/2 zero samples that follow a
+sector's last sample. The backward pass of a window starts when its seed is
+known. A sector of N samples takes about (floor(N/1024) + 2) x 1,024 cycles
+plus its last window's length, 42,100 cycles for 40,000 samples, within the
+44,000 that 1.10 cycles per sample allow.
+
+Phase loops
+-----------
+
+Each phase loop closes in four cycles, phase register to phase register, and
+stalls as a whole when a sample is missing, so its result never depends on
+traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - coefficient set from phase bits 15:11, partial products, first
+       carry-save levels
+   * - 2
+     - carry-save reduction to two rows
+   * - 3
+     - carry-propagate add, ternary slicer, timing error
+   * - 4
+     - loop filter and phase accumulator update
+
+The reset gains (proportional shift 2, integral shift 3) and threshold (1,280)
+lock the loop within 1,000 samples for bit periods from 0.998 to 1.002 samples
+in the model's own checks. The backward loop keeps the forward frequency's
+sign, because both time and phase are reversed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - clk_ch
+     - ``clk_ch``
+     - 12.0 ns
+     - core in fast retry
+   * - clk_ref
+     - ``clk_ref``
+     - 20.0 ns
+     - core in background retry
+   * - clk_bm
+     - ``clk_bm``
+     - 15.0 ns
+     - stream ports, FIFO outer sides, done interrupt
+   * - clk_cfg
+     - ``clk_cfg``
+     - 50.0 ns
+     - register ring
+   * - scan_clk
+     - ``scan_clk``
+     - 40.0 ns
+     - every scan chain in shift
+
+The clock mux synchronizes ``rate_select`` into each source's domain and
+gates each source with a latch-based clock gate. Ownership of the core clock
+passes between the two sides as a token, so that only one side can enable its
+gate at a time, and a reversal in mid-switch returns the token without a
+second enable. The mux resets with the token on the clk_ref side, because
+clk_ref runs whenever the block is reset. The two gated sources and
+``scan_clk`` gated by ``test_mode`` are inverted and combined by one nand3,
+whose rising and falling delays are nearly equal. In test mode both functional
+branches are blocked, and their gates have no test enable. The clk_bm and
+clk_cfg roots carry the same test branch, so every chain shifts on
+``scan_clk``.
+
+The core tree starts at the nand3 and divides into three root gates (load,
+backward, output) and an ungated branch for the sequencer, unpacker, FIFO core
+sides, memory wrappers and synchronizers. A root gate is open only while its
+role has a window in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core clock
+     - Case analysis
+   * - ``fast_retry``
+     - clk_ch through the mux
+     - ``test_mode`` 0, ``scan_enable`` 0, clk_ref branch disabled
+   * - ``background_retry``
+     - clk_ref through the mux
+     - ``test_mode`` 0, ``scan_enable`` 0, clk_ch branch disabled
+   * - ``scan_shift``
+     - ``scan_clk`` on every chain
+     - ``test_mode`` 1, ``scan_enable`` 1
+
+The core clock keeps the name of the source clock that reaches it, and no
+generated clock is defined.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - input and output stream FIFOs
+     - Gray pointers through synchronizers, words read through the
+       synchronized pointer
+   * - configuration registers to the core
+     - held in clk_cfg, copied on a synchronized update toggle
+   * - status to clk_cfg
+     - snapshot held in the core under a request and acknowledge toggle
+   * - ``CLOCK_STATUS``
+     - the mux's two enables through synchronizers into clk_cfg
+   * - ``rate_select`` and the mux token
+     - synchronizers on each source
+   * - resets
+     - asynchronous assertion, release through ``reset_synchronizer``
+
+Floorplan
+---------
+
+The macros stand in two rows, flush with the north and south core edges, with
+a logic band between them. Each macro faces its port-0 pins to the band, and
+each slot's two macros stand across the band from each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - north
+     - ``u_trajectory[0]``, ``u_trajectory[1]``, ``u_window[2]``
+   * - south
+     - ``u_window[0]``, ``u_window[1]``, a notch, ``u_trajectory[2]``
+
+The north row sets the core width: 683.1 + 683.1 + 455.3 = 1,821.5 um of
+macros and two channels of at least 40 um, about 1,900 um. The height follows
+from the starting utilization of 45%, taken as synthesized standard-cell area
+over the core area left beside the macros. The three 512x32 macros take
+3 x 683.1 x 416.54 = 853,600 um2 and the three 1024x8 macros
+3 x 455.3 x 446.46 = 609,800 um2, 1.46 mm2 in all. With A the synthesized cell
+area, the core area is A / 0.45 + 1.46 mm2, and the height is that area over
+the width. The outline is 1.5:1 when A is about 0.43 mm2 and 1.6:1 when A is
+about 0.36 mm2. If the cells are smaller the aspect ratio grows, and beyond
+1.6:1 the macro arrangement is redesigned.
+
+The band holds the logic in data-flow order from the west edge: stream FIFOs,
+ports and unpacker beside the west pins, the forward loop, the output stage,
+then the backward loop and splice buffer toward the east. Each macro's
+read-data register sits at its port-0 pins, because read data appears after
+the falling edge and leaves half a cycle. The clock mux and root gates sit in
+the band above the south notch, where the clock pins enter, so that the core
+tree is rooted at the band's centre. The ring node sits below the channel
+through which the ring pins enter from the north. Soft blockages keep the
+channels' mouths free for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``in_*``, ``out_*``, ``done_irq``, ``clk_bm``, ``bm_reset_n``
+   * - north
+     - ``ring_*``, ``clk_cfg``, ``cfg_reset_n``, ``scan_clk``, ``test_mode``,
+       ``scan_enable``, ``scan_in``, ``scan_out``
+   * - south
+     - ``clk_ch``, ``clk_ref``, ``rate_select``, ``core_reset_n``
+
+Signals route on met1 to met4. The power grid uses met1 rails, met4 vertical
+straps cut over the macros, and met5 horizontal straps across the whole block
+that reach the macros' met4 supply rings. The block is fed at both ends of
+every met5 strap, on the west and east edges.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - core stage, slow corner
+     - 9.3 ns of logic and wire
+     - 12.0 ns less 0.36 ns uncertainty, 0.6 ns skew, 0.83 ns clock-to-output
+       and 0.46 ns setup of a derated scan flop, and 5% derate
+   * - macro read
+     - about 5 ns to the read-data register
+     - data about 0.5 ns after the falling edge at typical, derated 10%, from
+       6.0 ns of half cycle
+   * - insertion at both rates
+     - at most 3.5 ns
+     - input wire 0.3 ns, mux 0.6 ns, root gate 0.5 ns, tree 2.1 ns with the
+       register-level clock gates
+   * - skew
+     - at most 0.6 ns per domain
+     - port budgets and the stage budget assume it
+   * - idle power
+     - standard cells at most 15% of full load in fast retry
+     - every root gate closed, ungated branch and clk_bm and clk_cfg trees
+       running
+   * - static IR drop
+     - at most 2% per rail, 36 mV at 1.80 V
+     - 4 mW for each active macro, fed from both ends of every met5 strap
+
+Scan
+----
+
+Eight chains are stitched by placement, and none crosses a clock domain, so
+no lockup latch is needed: six on the core clock, one on clk_bm and one on
+clk_cfg, all shifting on ``scan_clk`` through the test branches. No chain ends
+on a synchronizer's first stage, and the clock mux's flip-flops, which run on
+the raw sources, are left out. The scan ports stand in the RTL with
+``scan_out`` tied low, and scan is inserted after the floorplan.
