@@ -4,31 +4,33 @@ SHELL = bash
 include flow/config.mk
 include flow/platform.mk
 
-BUILD ?= build/$(DESIGN_NAME)
+BUILD ?= build
+WORK = $(BUILD)/flow
 export BUILD_DIR = $(abspath $(BUILD))
 OPENROAD = openroad -no_init -exit -threads $(PLACE_THREADS)
+TIME = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-       WORK_HOME=$(BUILD_DIR)/orfs
-ORFS_RESULTS = $(BUILD)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
+       WORK_HOME=$(abspath $(WORK))/orfs
+ORFS_RESULTS = $(WORK)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
-SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES LIB_FILES SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL \
-                 ABC_AREA ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS
-FLOORPLAN_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS CORE_UTILIZATION \
-                     CHANNEL_MIN CHANNEL_WIDE NOTCH_WIDTH CORE_MARGIN MACRO_HALO \
-                     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
-GRID_SETTINGS = SUPPLY_STRAP_WIDTH SUPPLY_STRAP_PITCH
-PLACE_SETTINGS = FLOW_SDC TIMING_CORNER PLACE_THREADS PLACE_DENSITY MIN_ROUTING_LAYER \
-                 MAX_ROUTING_LAYER MAX_TRANSITION_REPAIR_MARGIN
+SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND \
+                 SYNTH_HIERARCHICAL ABC_AREA ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS
+FLOORPLAN_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS \
+                     PLACE_SITE CORE_UTILIZATION CORE_MARGIN CHANNEL_MIN CHANNEL_WIDE MACRO_HALO \
+                     TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+GRID_SETTINGS = SUPPLY_STRAP_WIDTH SUPPLY_STRAP_PITCH MACRO_HALO
+PLACE_SETTINGS = FLOW_SDC PLACE_THREADS PLACE_DENSITY DONT_USE_CELLS MIN_ROUTING_LAYER \
+                 MAX_ROUTING_LAYER REPAIR_MARGIN
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan grid global_place place check_floorplan clean FORCE
 all: place
 
-synth: $(BUILD)/synth.v
-floorplan: $(BUILD)/floorplan.odb
-grid: $(BUILD)/grid.odb
-global_place: $(BUILD)/global_placed.odb
-place: $(BUILD)/placed.odb
+synth: $(BUILD)/synth/$(DESIGN_NAME).v
+floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
+grid: $(BUILD)/grid/$(DESIGN_NAME).odb
+global_place: $(BUILD)/global_place/$(DESIGN_NAME).odb
+place: $(BUILD)/place/$(DESIGN_NAME).odb
 
 # a stage reruns only when the hash of its inputs changes, whatever their dates
 define stamp
@@ -37,45 +39,50 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth: FORCE $(SRAM_LIBS)
-	$(call stamp,$(VERILOG_FILES) $(SRAM_LIBS),$(SYNTH_SETTINGS))
+# stage script and log
+define stage
+	@mkdir -p $(@D) $(WORK)/logs
+	$(TIME) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(WORK)/logs/$(1).log
+endef
 
-$(BUILD)/synth.v: $(BUILD)/stamps/synth
-	@mkdir -p $(BUILD)/logs
+$(WORK)/stamps/synth: FORCE $(SRAM_LIBS)
+	$(call stamp,$^ $(VERILOG_FILES),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/$(DESIGN_NAME).v: $(WORK)/stamps/synth
+	@mkdir -p $(@D) $(WORK)/logs
 	$(ORFS) do-yosys-canonicalize do-yosys
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD)/logs/synth_stat.txt
+	cp $(WORK)/orfs/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(WORK)/logs/synth_stat.txt
 
-$(BUILD)/stamps/floorplan: FORCE $(BUILD)/synth.v $(SRAM_LEFS)
+$(WORK)/stamps/floorplan: FORCE $(BUILD)/synth/$(DESIGN_NAME).v $(SRAM_LEFS)
 	$(call stamp,$^ flow/load.tcl flow/floorplan.tcl flow/scan_replace.tcl,$(FLOORPLAN_SETTINGS))
 
-$(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
-	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+$(BUILD)/floorplan/$(DESIGN_NAME).odb: $(WORK)/stamps/floorplan
+	$(call stage,floorplan)
 
-$(BUILD)/stamps/grid: FORCE $(BUILD)/floorplan.odb
+$(WORK)/stamps/grid: FORCE $(BUILD)/floorplan/$(DESIGN_NAME).odb
 	$(call stamp,$^ flow/load.tcl flow/power_grid.tcl,$(GRID_SETTINGS))
 
-$(BUILD)/grid.odb: $(BUILD)/stamps/grid
-	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/power_grid.tcl 2>&1 | tee $(BUILD)/logs/power_grid.log
+$(BUILD)/grid/$(DESIGN_NAME).odb: $(WORK)/stamps/grid
+	$(call stage,power_grid)
 
-$(BUILD)/stamps/global_place: FORCE $(BUILD)/grid.odb
-	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/report.tcl,$(PLACE_SETTINGS))
+$(WORK)/stamps/global_place: FORCE $(BUILD)/grid/$(DESIGN_NAME).odb
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/global_place.tcl \
+	  flow/scan_stitch.tcl flow/report.tcl,$(PLACE_SETTINGS))
 
-$(BUILD)/global_placed.odb: $(BUILD)/stamps/global_place
-	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log
+$(BUILD)/global_place/$(DESIGN_NAME).odb: $(WORK)/stamps/global_place
+	$(call stage,global_place)
 
-$(BUILD)/stamps/detail_place: FORCE $(BUILD)/global_placed.odb
-	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/detail_place.tcl flow/report.tcl,$(PLACE_SETTINGS))
+$(WORK)/stamps/place: FORCE $(BUILD)/global_place/$(DESIGN_NAME).odb
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/detail_place.tcl \
+	  flow/report.tcl,$(PLACE_SETTINGS))
 
-$(BUILD)/placed.odb: $(BUILD)/stamps/detail_place
-	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/detail_place.log
+$(BUILD)/place/$(DESIGN_NAME).odb: $(WORK)/stamps/place
+	$(call stage,detail_place)
 
-check_floorplan: $(BUILD)/placed.odb
-	PLACED_DB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+CHECKED_DB ?= $(BUILD)/place/$(DESIGN_NAME).odb
+check_floorplan: $(CHECKED_DB)
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan grid global_place place) $(addprefix $(WORK)/,stamps logs orfs)

@@ -24,18 +24,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAMs come with a typical view only, so they get twice the margin.
+# the SRAMs come with a typical view only, so they get twice the margin
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_*]
 
-# The SRAM Liberty limits its inputs to a 0.04 ns transition, which no driver
-# meets, so every net is held to 1 ns instead.
+# the SRAM Liberty limits its inputs to a 0.04 ns transition, which no driver
+# meets, so every net is held to 1 ns instead
 set_max_transition 1.0 [current_design]
 
 # port drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.020 [get_ports *]
+set_load 0.020 [concat [all_inputs] [all_outputs]]
 
 # stream and interrupt ports on clk_bm
 if {$mode ne "scan_shift"} {
@@ -75,33 +75,33 @@ if {$mode eq "scan_shift"} {
   set_output_delay {*}$outside -min 0.0 $shift_outputs
 }
 
-# Every crossing is bounded to one clk_ch period, the fastest clock on either
-# side, and its hold check is dropped because the two clocks have no phase relation.
+# every crossing is bounded to one clk_ch period, the fastest clock on either
+# side, and loses its hold check, since the two clocks have no phase relation
 set crossing_bound 12.0
 
-# The select and the three resets are asynchronous. Only synchronizers take
-# them, so just their wire delay is bounded. The zero input delay on clk_ch
-# only gives the timer a start point, and the bound replaces every check.
+# the select and the three resets are asynchronous and reach only
+# synchronizers, so just their wire delay is bounded, and the zero input delay
+# only gives the timer a start point for that bound
 set asynchronous_inputs [get_ports {rate_select core_reset_n bm_reset_n cfg_reset_n}]
 set_input_delay 0.0 -clock clk_ch $asynchronous_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
-# The mux token toggles move between clk_ch and clk_ref through two-flop synchronizers.
+# the mux token toggles pass between clk_ch and clk_ref through two-flop synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_clock_mux/ch_pass*/CLK] -to [get_pins u_clock_mux/u_ch_pass_at_ref/first_stage*/D]
 set_false_path -hold -from [get_pins u_clock_mux/ch_pass*/CLK] -to [get_pins u_clock_mux/u_ch_pass_at_ref/first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_clock_mux/ref_pass*/CLK] -to [get_pins u_clock_mux/u_ref_pass_at_ch/first_stage*/D]
 set_false_path -hold -from [get_pins u_clock_mux/ref_pass*/CLK] -to [get_pins u_clock_mux/u_ref_pass_at_ch/first_stage*/D]
 
-# The two branch enables reach CLOCK_STATUS through a synchronizer on the ring clock.
+# the two branch enables reach CLOCK_STATUS through a synchronizer on the ring clock
 set branch_enables [get_pins {u_clock_mux/ch_enabled*/CLK u_clock_mux/ref_enabled*/CLK}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $branch_enables -to [get_pins u_ring_node/u_clock_status/first_stage*/D]
 set_false_path -hold -from $branch_enables -to [get_pins u_ring_node/u_clock_status/first_stage*/D]
 
-# In shift every register outside the mux runs on scan_clk, so the crossings
-# below exist only in the functional modes.
+# in shift every register outside the mux runs on scan_clk, so the crossings
+# below exist only in operation
 if {$mode ne "scan_shift"} {
-  # Gray pointers of the stream FIFOs change one bit at a time into two-flop synchronizers.
+  # the Gray pointers of the stream FIFOs change one bit at a time into two-flop synchronizers
   foreach fifo {u_input_fifo u_output_fifo} {
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins $fifo/write_gray*/CLK] -to [get_pins $fifo/u_write_gray_at_read/first_stage*/D]
     set_false_path -hold -from [get_pins $fifo/write_gray*/CLK] -to [get_pins $fifo/u_write_gray_at_read/first_stage*/D]
@@ -109,32 +109,32 @@ if {$mode ne "scan_shift"} {
     set_false_path -hold -from [get_pins $fifo/read_gray*/CLK] -to [get_pins $fifo/u_read_gray_at_write/first_stage*/D]
   }
 
-  # A FIFO entry is read on the other side only after its write pointer has
-  # passed the synchronizer, two read clock edges after the write.
+  # a FIFO entry is read on the other side only once its write pointer has
+  # passed the synchronizer, two read clock edges after the write
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_input_fifo/entries*/CLK] -to [get_clocks $core_clock]
   set_false_path -hold -from [get_pins u_input_fifo/entries*/CLK] -to [get_clocks $core_clock]
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_output_fifo/entries*/CLK] -to [get_clocks clk_bm]
   set_false_path -hold -from [get_pins u_output_fifo/entries*/CLK] -to [get_clocks clk_bm]
 
-  # The configuration update toggle crosses into the core through a synchronizer.
+  # the configuration update toggle crosses into the core through a synchronizer
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/update_toggle*/CLK] -to [get_pins u_ring_node/u_update_at_core/first_stage*/D]
   set_false_path -hold -from [get_pins u_ring_node/update_toggle*/CLK] -to [get_pins u_ring_node/u_update_at_core/first_stage*/D]
 
-  # The core copies the configuration registers only once the toggle has
-  # passed its synchronizer, so they are stable while they are taken.
+  # the core copies the configuration registers only once the toggle has
+  # passed its synchronizer, so they hold still while they are taken
   set configuration [get_pins {u_ring_node/nominal_frequency_register*/CLK u_ring_node/loop_gains_register*/CLK u_ring_node/slicer_threshold_register*/CLK}]
   set core_copies [get_pins {u_ring_node/nominal_frequency[*/D u_ring_node/proportional_shift*/D u_ring_node/integral_shift*/D u_ring_node/slicer_threshold[*/D}]
   set_max_delay $crossing_bound -ignore_clock_latency -from $configuration -to $core_copies
   set_false_path -hold -from $configuration -to $core_copies
 
-  # The status request and acknowledge toggles cross through synchronizers.
+  # the status request and acknowledge toggles cross through synchronizers
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_request*/CLK] -to [get_pins u_ring_node/u_request_at_cfg/first_stage*/D]
   set_false_path -hold -from [get_pins u_ring_node/status_request*/CLK] -to [get_pins u_ring_node/u_request_at_cfg/first_stage*/D]
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_acknowledge*/CLK] -to [get_pins u_ring_node/u_acknowledge_at_core/first_stage*/D]
   set_false_path -hold -from [get_pins u_ring_node/status_acknowledge*/CLK] -to [get_pins u_ring_node/u_acknowledge_at_core/first_stage*/D]
 
-  # The status transfer register holds still from the request toggle until
-  # the acknowledge returns, so the ring side copies a stable word.
+  # the status transfer register holds still from the request toggle until
+  # the acknowledge returns, so the ring side copies a stable word
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_transfer*/CLK] -to [get_pins u_ring_node/status_register*/D]
   set_false_path -hold -from [get_pins u_ring_node/status_transfer*/CLK] -to [get_pins u_ring_node/status_register*/D]
 }

@@ -1,18 +1,20 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
+# design
 export DESIGN_NAME = retime_engine
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export FLOW_SDC = $(PROJECT_DIR)/constraints/fast_retry.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+# platform
 export PLATFORM = sky130hd
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
-RTL_DIR ?= $(PROJECT_DIR)/rtl
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
-export FLOW_SDC = $(PROJECT_DIR)/constraints/fast_retry.sdc
-export SDC_FILE = $(FLOW_SDC)
-
-# macros, from the run-time copies of flow/platform.mk
+# macros, from the run-time copies that flow/platform.mk makes
 MACRO_VIEWS = $(PROJECT_DIR)/build/platform
 export ADDITIONAL_LEFS = $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
                          $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -24,10 +26,10 @@ CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
-export TIMING_CORNER = slow
 
 # synthesis
-# the platform sets LIB_FILES to the typical corner; map at the slow one
+# the platform sets LIB_FILES to the typical corner after this file, so an
+# override keeps the mapping at the slow corner
 override export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
@@ -41,15 +43,13 @@ export PLACE_SITE = unithd
 export CORE_UTILIZATION = 45
 export ASPECT_RATIO_MIN = 1.5
 export ASPECT_RATIO_MAX = 1.6
+export CORE_MARGIN = 10
 export CHANNEL_MIN = 40
 export CHANNEL_WIDE = 60
 export NOTCH_WIDTH = 250
-export CORE_MARGIN = 10
+export MACRO_HALO = 10
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14
-export MACRO_HALO = 10
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
 export PIN_LAYER_HORIZONTAL = met3
 export PIN_LAYER_VERTICAL = met2
 
@@ -58,6 +58,11 @@ export SUPPLY_STRAP_WIDTH = 1.6
 export SUPPLY_STRAP_PITCH = 27.2
 
 # placement
+# a fixed thread count keeps the placer's results repeatable
 export PLACE_THREADS = 8
 export PLACE_DENSITY = 0.60
-export MAX_TRANSITION_REPAIR_MARGIN = 20
+export REPAIR_MARGIN = 20
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4

@@ -4,7 +4,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_verilog $::env(BUILD_DIR)/synth.v
+read_verilog $::env(BUILD_DIR)/synth/$::env(DESIGN_NAME).v
 link_design $::env(DESIGN_NAME)
 
 set block [ord::get_db_block]
@@ -47,7 +47,7 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# The north row and its two narrowest channels set the core width.
+# core width from the north row and two narrow channels
 set north {trajectory0 trajectory1 window2}
 set south {window0 window1 trajectory2}
 set north_width 0.0
@@ -56,8 +56,8 @@ foreach name $north {
 }
 set core_width [expr {ceil(($north_width + 2 * $::env(CHANNEL_MIN)) / $site_width) * $site_width}]
 
-# A macro top edge about 0.8 um above a multiple of 6.9 um has routed
-# cleanly, so both core edges are chosen from the row grid to come near it.
+# macro top edges about 0.8 um above a multiple of 6.9 um have routed
+# cleanly, so both core edges are chosen on the row grid to come near that
 proc off_grid {y} {
   set offset [expr {fmod($y - 0.8, 6.9)}]
   if {$offset < 0} {
@@ -81,15 +81,15 @@ for {set rows [expr {int(ceil($::env(CORE_MARGIN) / $row_height))}]} {$rows < 8}
   }
 }
 
-# The core height gives the target utilization over the area beside the macros.
+# core height from the utilization of the area beside the macros, moved by
+# a row or two where that brings the top edge within 1.2 um of the grid
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set rows [expr {int(ceil(($macro_area + $cell_area / $target) / $core_width / $row_height))}]
-set best 1e9
-foreach candidate [list $rows [expr {$rows - 1}] [expr {$rows + 1}] [expr {$rows - 2}] [expr {$rows + 2}]] {
-  set miss [off_grid [expr {$core_y + $candidate * $row_height}]]
-  if {$miss < $best - 0.01} {
-    set best $miss
+set core_rows $rows
+foreach candidate [list $rows [expr {$rows + 1}] [expr {$rows - 1}] [expr {$rows + 2}] [expr {$rows - 2}]] {
+  if {[off_grid [expr {$core_y + $candidate * $row_height}]] <= 1.2} {
     set core_rows $candidate
+    break
   }
 }
 set core_height [expr {$core_rows * $row_height}]
@@ -103,9 +103,9 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list $core_x $core_y $core_right $core_top]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# Every macro faces port 0 to the band between the rows. Port 0 has its data
-# pins on the macro's bottom edge and its control pins low on its west edge,
-# so the orientation turns the control pins toward a channel.
+# port 0 has its data pins on the bottom edge and its control pins low on
+# the west edge, so each orientation turns the data to the band between the
+# rows and the control pins to a channel
 proc place_slot {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -137,8 +137,8 @@ dict for {name inst} $macros {
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Soft blockages over the channels keep the placer from filling them, which
-# would crowd the routes at their mouths.
+# soft blockages keep the placer from filling the channels, which would
+# crowd the routes at their mouths
 proc channel_blockage {west east} {
   set left [$west getBBox]
   set right [$east getBBox]
@@ -153,8 +153,7 @@ channel_blockage [dict get $macros window0] [dict get $macros window1]
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL)
 
-# Pins are spread evenly over their span, in the order given, and snap to
-# the nearest track.
+# pins, spread evenly over their span in the order given
 proc place_edge_pins {names edge layer low high} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set top [expr {double([[[ord::get_db_block] getDieArea] yMax]) / $dbu}]
@@ -184,15 +183,14 @@ proc channel_span {west east} {
   list [expr {double([[$west getBBox] xMax]) / $dbu}] [expr {double([[$east getBBox] xMin]) / $dbu}]
 }
 
-# Streams enter the band from the west, inputs below the clock and outputs above.
+# streams from the west into the band, inputs below the clock
 set band_low [expr {$core_y + max($window_height, $trajectory_height) + $::env(MACRO_HALO)}]
 set band_high [expr {$core_top - max($window_height, $trajectory_height) - $::env(MACRO_HALO)}]
 set west_pins [concat [bus in_tdata 64] in_tvalid in_tlast in_tready bm_reset_n clk_bm \
   done_irq out_tready out_tlast out_tvalid [lreverse [bus out_tdata 64]]]
 place_edge_pins $west_pins west $::env(PIN_LAYER_HORIZONTAL) $band_low $band_high
 
-# The ring enters through the western channel of the north row, and scan
-# through the eastern one, nearer the clock mux.
+# ring through the western north channel, scan through the eastern one
 lassign [channel_span [dict get $macros trajectory0] [dict get $macros trajectory1]] low high
 set ring_pins [concat [bus ring_in_data 8] ring_in_frame cfg_reset_n clk_cfg ring_out_frame [bus ring_out_data 8]]
 place_edge_pins $ring_pins north $::env(PIN_LAYER_VERTICAL) $low $high
@@ -200,13 +198,13 @@ lassign [channel_span [dict get $macros trajectory1] [dict get $macros window2]]
 set scan_pins [concat [bus scan_in 8] test_mode scan_clk scan_enable [bus scan_out 8]]
 place_edge_pins $scan_pins north $::env(PIN_LAYER_VERTICAL) $low $high
 
-# The clock sources and their select come up through the notch to the mux.
+# clock sources and select through the notch below the mux
 lassign [channel_span [dict get $macros window1] [dict get $macros trajectory2]] low high
 place_edge_pins {clk_ch rate_select core_reset_n clk_ref} south $::env(PIN_LAYER_VERTICAL) $low $high
 
 source [file join [file dirname [info script]] scan_replace.tcl]
 
-# The synthesized area stays with the database, for the floorplan check.
+# synthesized area, kept for the floorplan check
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
 set macro_core [expr {$core_width * $core_height - $macro_area}]
@@ -215,4 +213,4 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" \
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f%% of the core beside the macros" \
   $cell_area $macro_area [expr {100.0 * $cell_area / $macro_core}]]
 
-write_db $::env(BUILD_DIR)/floorplan.odb
+write_db $::env(BUILD_DIR)/floorplan/$::env(DESIGN_NAME).odb

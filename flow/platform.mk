@@ -15,7 +15,7 @@ $(PLATFORM_BUILD)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/plat
 	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
 
 # the kit's LEFs carry no antenna data, so the router would never protect
-# the SRAM inputs; give each one the gate area of a small buffer
+# the SRAM inputs, and each one gets the gate area of a small buffer
 $(PLATFORM_BUILD)/%.lef: $(SRAM_DIR)/lef/%.lef flow/platform.mk
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@

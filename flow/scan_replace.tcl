@@ -1,10 +1,8 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_enable] getNet]
 
-# Every flip-flop takes its scan twin (dfrtp to sdfrtp, edfxtp to sedfxtp),
-# except those of the clock mux, which run on the raw source clocks.
-# The twin has two more pins, which odb cannot swap in place, so a new
-# instance takes over the connections and then the name.
+# scan twins for every flip-flop outside the clock mux, whose flops run on
+# the raw sources (dfrtp to sdfrtp, edfxtp to sedfxtp)
 set replaced 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -15,6 +13,8 @@ foreach inst [$block getInsts] {
     error "no scan twin for [[$inst getMaster] getName] at $name"
   }
 
+  # odb cannot swap in a master with more pins, so a new instance takes over
+  # the connections and then the name
   set scan_flop [odb::dbInst_create $block $twin "$name.scan"]
   foreach pin [$inst getITerms] {
     set net [$pin getNet]

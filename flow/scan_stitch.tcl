@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # clock domain of a scan flop, from the root that drives its clock tree
 proc clock_domain {inst} {
@@ -28,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Flops are taken in columns 20 um wide, up one column and down the next.
+# columns 20 um wide, up one and down the next
 proc serpentine {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
@@ -40,8 +39,7 @@ proc serpentine {flops} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# Six core chains cut the band into stripes of equal flop count, and clk_bm
-# and clk_cfg have one chain each, so no chain crosses a clock domain.
+# six core chains in stripes of equal length, one on clk_bm and one on clk_cfg
 set core [lmap entry [lsort -integer -index 0 [lmap inst [dict get $chains core] { list [lindex [$inst getLocation] 0] $inst }]] { lindex $entry 1 }]
 set length [expr {int(ceil([llength $core] / 6.0))}]
 set ordered {}
@@ -50,8 +48,8 @@ for {set chain 0} {$chain < 6} {incr chain} {
 }
 lappend ordered [serpentine [dict get $chains bm]] [serpentine [dict get $chains cfg]]
 
-# A chain never ends on a synchronizer's first stage, whose output would
-# then reach a port.
+# no chain ends on a synchronizer's first stage, whose output would then
+# reach a port
 set ordered [lmap flops $ordered {
   set last [llength $flops]
   while {[string match {*/first_stage*} [[lindex $flops [incr last -1]] getName]]} {}
@@ -81,17 +79,17 @@ foreach flops $ordered {
     set previous [output_net $inst]
   }
 
-  # The chain output is gated by test_mode, so scan_out stays low in
-  # operation as before scan was inserted.
+  # the chain output is gated by test_mode, so scan_out stays low in
+  # operation as it was before scan
   set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver [$scan_out getFirstOutput]
   if {$driver ne "NULL"} {
-    set tie [$driver getInst]
-    if {[string match {*__conb_*} [[$tie getMaster] getName]]} {
+    set source [$driver getInst]
+    if {[string match {*__conb_*} [[$source getMaster] getName]]} {
       $driver disconnect
     } else {
-      lappend tie_nets [[$tie findITerm A] getNet]
-      odb::dbInst_destroy $tie
+      lappend tie_nets [[$source findITerm A] getNet]
+      odb::dbInst_destroy $source
     }
   }
   set gate [odb::dbInst_create $block $and2 "scan_out_gate_$chain"]

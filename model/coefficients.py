@@ -4,7 +4,7 @@ import math
 
 PHASES = 32
 SCALE = 128
-DEFAULT_TAPS = 8
+DEFAULT_TAPS = 10
 
 
 def table(taps=DEFAULT_TAPS):

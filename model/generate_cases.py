@@ -100,7 +100,7 @@ def beat_line(data, last):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=8)
+    parser.add_argument("--taps", type=int, default=10)
     parser.add_argument("--output", type=Path, default=CASES_DIRECTORY)
     parser.add_argument("cases", nargs="*", help="cases to write, all by default")
     arguments = parser.parse_args()

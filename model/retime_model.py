@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-from coefficients import table
+from coefficients import DEFAULT_TAPS, table
 
 WINDOW = 1024
 REGION_HALF = 32
@@ -250,7 +250,7 @@ class SectorResult:
         return self.slips & 0xFFFF
 
 
-def retime_sector(samples, registers=RESET_REGISTERS, taps=8):
+def retime_sector(samples, registers=RESET_REGISTERS, taps=DEFAULT_TAPS):
     if not samples:
         raise ValueError("a sector holds at least one sample")
     if taps % 2 or not 6 <= taps <= 10:

@@ -25,7 +25,11 @@ module output_packer (
   // lanes above the current one are still zero, which pads a short beat
   always_comb begin
     merged = beat;
-    merged[8*lane +: 8] = sample;
+    for (int k = 0; k < 8; k++) begin
+      if (lane == 3'(k)) begin
+        merged[8*k +: 8] = sample;
+      end
+    end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -176,7 +176,7 @@ module output_stage #(
   logic                output_pop;
   logic                flush;
 
-  assign credit = output_reserved <= 4'(OUTPUT_DEPTH);
+  assign credit = output_reserved < 4'(OUTPUT_DEPTH);
   assign flush = positions_done && !current_valid && !interpolator_valid && !stage_1_valid && !stage_2_valid && last_window && held_valid;
   assign output_push = (stage_2_valid && held_valid) || flush;
   assign output_push_entry = {flush, held_sample};

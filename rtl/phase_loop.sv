@@ -43,22 +43,21 @@ module phase_loop #(
   end
 
   // interpolator, cycles 1 and 2
-  logic [6*TAPS-1:0] interpolator_samples;
   logic interpolator_enable;
   logic [15:0] sum_row;
   logic [15:0] carry_row;
 
-  // Zero samples are pushed through both interpolator stages during load and the cycle after,
-  // so that the first two errors after a load are zero without a mask in the detector.
-  assign interpolator_samples = load ? '0 : window;
-  assign interpolator_enable = position_strobe | load | load_delayed;
+  // the interpolator also steps once after a load, on the cleared window, so that its rows are zero
+  // by the second position strobe. The detector history is cleared by the load, which makes the
+  // error from the stale rows at the first strobe zero as well.
+  assign interpolator_enable = position_strobe | load_delayed;
 
   polyphase_interpolator #(
     .TAPS(TAPS)
   ) u_interpolator (
     .clock(clock),
     .enable(interpolator_enable),
-    .samples(interpolator_samples),
+    .samples(window),
     .phase_set(phase[15:11]),
     .sum_row(sum_row),
     .carry_row(carry_row)

@@ -29,26 +29,25 @@ module polyphase_interpolator #(
     return levels;
   endfunction
 
+  // the first cycle runs levels until at most STAGED_ROWS_LIMIT rows remain, which keeps it within
+  // budget at ten taps. Those rows are registered, and the second cycle finishes the tree.
   localparam int LEVELS = levels_until(2);
   localparam int FIRST_LEVELS = levels_until(STAGED_ROWS_LIMIT);
   localparam int STAGED_ROWS = rows_after(FIRST_LEVELS);
 
+  // the table is a function rather than a module, so that its constant bits reach the partial
+  // products even where the hierarchy is kept
   logic [9*TAPS-1:0] coefficients;
   logic [10*TAPS-1:0] negated_coefficients;
 
-  coefficient_table #(
-    .TAPS(TAPS)
-  ) u_table (
-    .phase_set(phase_set),
-    .coefficients(coefficients),
-    .negated_coefficients(negated_coefficients)
-  );
+  assign coefficients = (9*TAPS)'(coefficient_table::coefficients(TAPS, phase_set));
+  assign negated_coefficients = (10*TAPS)'(coefficient_table::negated_coefficients(TAPS, phase_set));
 
   // carry-save tree, level 0 holds the partial products
   logic [LEVELS:0][ROWS-1:0][15:0] tree;
   logic [STAGED_ROWS-1:0][15:0] staged;
 
-  // radix-4 booth digits of each sample select a multiple of its coefficient
+  // radix-4 Booth digits of each sample select a multiple of its coefficient
   for (genvar tap = 0; tap < TAPS; tap++) begin : taps
     logic signed [10:0] single;
     logic signed [10:0] negated;
@@ -57,21 +56,21 @@ module polyphase_interpolator #(
     assign negated = 11'($signed(negated_coefficients[10*tap +: 10]));
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : digits
-      logic [2:0] window;
+      logic [2:0] booth_bits;
       logic one;
       logic two;
       logic negative;
       logic signed [10:0] product;
 
       if (digit == 0) begin : lowest
-        assign window = {samples[6*tap +: 2], 1'b0};
+        assign booth_bits = {samples[6*tap +: 2], 1'b0};
       end else begin : upper
-        assign window = samples[6*tap + 2*digit - 1 +: 3];
+        assign booth_bits = samples[6*tap + 2*digit - 1 +: 3];
       end
 
-      assign one = window[1] ^ window[0];
-      assign two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      assign negative = window[2];
+      assign one = booth_bits[1] ^ booth_bits[0];
+      assign two = (booth_bits[2] & ~booth_bits[1] & ~booth_bits[0]) | (~booth_bits[2] & booth_bits[1] & booth_bits[0]);
+      assign negative = booth_bits[2];
 
       assign product = ({11{one & ~negative}} & single)
                      | ({11{two & ~negative}} & (single <<< 1))

@@ -1,5 +1,5 @@
 module retime_engine #(
-  parameter int          TAPS = 8,
+  parameter int          TAPS = 10,
   parameter logic [6:0]  NODE_ADDRESS = 7'h05
 ) (
   input  logic        clk_ch,

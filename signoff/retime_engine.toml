@@ -32,7 +32,3 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
-
-[[mutants.keep]]
-module = "sky130_sram_*"
-reason = "behavioural models of the kit's macros, whose read data depends on their delays"

@@ -1,0 +1,360 @@
+set settings {PLACED_DB CORE_UTILIZATION ASPECT_RATIO_MIN ASPECT_RATIO_MAX CHANNEL_MIN CHANNEL_WIDE NOTCH_WIDTH
+  MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL}
+foreach name $settings {
+  if {![info exists ::env($name)]} {
+    puts "FAIL settings: $name is not set, run the check through make"
+    exit 1
+  }
+}
+
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc item {name passed detail} {
+  puts [format "%s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# macro rows, west to east, with the orientation that turns port 0 to the
+# band and its control pins to a channel
+set rows {
+  north {{u_trajectory[0]} MY {u_trajectory[1]} R0 {u_window[2]} R0}
+  south {{u_window[0]} R180 {u_window[1]} R180 {u_trajectory[2]} MX}
+}
+set macros {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [lindex [split [string map {\\ {}} [$inst getName]] /] 0] $inst
+    set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
+  }
+}
+item "macro count" [expr {[dict size $macros] == 6}] "[dict size $macros] macros"
+
+# utilization, as synthesized cell area over the core beside the macros
+set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+if {$property eq "NULL"} {
+  item utilization 0 "the database carries no synthesized cell area"
+} else {
+  set utilization [expr {100.0 * [$property getValue] / ($core_width * $core_height - $macro_area)}]
+  item utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 2.0}] \
+    [format "%.2f%% against %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
+
+set aspect [expr {$core_width / $core_height}]
+item "aspect ratio" [expr {$aspect >= $::env(ASPECT_RATIO_MIN) && $aspect <= $::env(ASPECT_RATIO_MAX)}] \
+  [format "%.3f (core %.2f x %.2f um), allowed %s to %s" $aspect $core_width $core_height $::env(ASPECT_RATIO_MIN) $::env(ASPECT_RATIO_MAX)]
+
+# macro rows
+set grid [$tech getManufacturingGrid]
+set gaps {}
+dict for {row expected} $rows {
+  set previous ""
+  foreach {name orient} $expected {
+    if {![dict exists $macros $name]} {
+      item "macro $name" 0 "not found"
+      continue
+    }
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    set flush [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    item "macro $name" [expr {[$inst getOrient] eq $orient && $flush && $on_grid && [$inst isFixed]}] \
+      "[$inst getOrient] (designed $orient), $row row, [expr {$flush ? "flush" : "not flush"}] with the core edge, [expr {$on_grid ? "on" : "off"}] the grid, [$inst getPlacementStatus]"
+
+    # port 0 data toward the band, control pins away from the core's sides
+    set data [[$inst findITerm {dout0[0]}] getBBox]
+    set control [[$inst findITerm clk0] getBBox]
+    set toward [expr {$row eq "north" ? [$data yMin] == [$box yMin] : [$data yMax] == [$box yMax]}]
+    set inward [expr {[$control xMin] > [$core xMin] && [$control xMax] < [$core xMax]}]
+    item "port 0 of $name" [expr {$toward && $inward}] \
+      [format "data pins %s the band, clk0 at x %.2f um" [expr {$toward ? "face" : "turn away from"}] [um [$control xMin]]]
+
+    if {$previous ne ""} {
+      lappend gaps $row [list $previous $name] [um [expr {[$box xMin] - [[[dict get $macros $previous] getBBox] xMax]}]]
+    }
+    set previous $name
+  }
+  set first [dict get $macros [lindex $expected 0]]
+  set last [dict get $macros [lindex $expected end-1]]
+  item "$row row ends" [expr {[[$first getBBox] xMin] == [$core xMin] && [[$last getBBox] xMax] == [$core xMax]}] \
+    "flush with the core's west and east edges"
+}
+
+# channels, and the notch of the south row
+foreach {row pair width} $gaps {
+  set low $::env(CHANNEL_MIN)
+  set high 1e9
+  if {$pair eq {{u_window[0]} {u_window[1]}}} {
+    set low $::env(CHANNEL_WIDE)
+  } elseif {$pair eq {{u_window[1]} {u_trajectory[2]}}} {
+    set low [expr {0.95 * $::env(NOTCH_WIDTH)}]
+    set high [expr {1.05 * $::env(NOTCH_WIDTH)}]
+  }
+  item "channel [join $pair { to }]" [expr {$width >= $low && $width <= $high}] [format "%.2f um" $width]
+}
+
+# keep-outs and soft blockages
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+dict for {name inst} $macros {
+  set box [$inst getHalo]
+  set given [expr {$box ne "NULL" && [$box xMin] >= $halo && [$box yMin] >= $halo && [$box xMax] >= $halo && [$box yMax] >= $halo}]
+  set outer [$inst getBBox]
+  set crossed 0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > [$outer xMin] - $halo && [$area xMin] < [$outer xMax] + $halo &&
+        [$area yMax] > [$outer yMin] - $halo && [$area yMin] < [$outer yMax] + $halo} {
+      incr crossed
+    }
+  }
+  item "keep-out of $name" [expr {$given && $crossed == 0}] "halo [expr {$given ? "set" : "missing"}], $crossed rows inside it"
+}
+foreach {row pair width} $gaps {
+  if {$pair eq {{u_window[1]} {u_trajectory[2]}}} continue
+  set west [[dict get $macros [lindex $pair 0]] getBBox]
+  set east [[dict get $macros [lindex $pair 1]] getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] && [$area xMin] <= [$west xMax] && [$area xMax] >= [$east xMin] &&
+        [$area yMin] <= max([$west yMin], [$east yMin]) && [$area yMax] >= min([$west yMax], [$east yMax])} {
+      set covered 1
+    }
+  }
+  item "soft blockage [join $pair { to }]" $covered "over the channel"
+}
+
+# pins by edge
+set north_row [lmap {name orient} [dict get $rows north] { dict get $macros $name }]
+set south_row [lmap {name orient} [dict get $rows south] { dict get $macros $name }]
+set band_low [tcl::mathfunc::max {*}[lmap inst $south_row { [$inst getBBox] yMax }]]
+set band_high [tcl::mathfunc::min {*}[lmap inst $north_row { [$inst getBBox] yMin }]]
+proc between {value spans} {
+  foreach {low high} $spans {
+    if {$value >= $low && $value <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+set north_channels {}
+foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
+  lappend north_channels [[$west getBBox] xMax] [[$east getBBox] xMin]
+}
+set notch [list [[[lindex $south_row 1] getBBox] xMax] [[[lindex $south_row 2] getBBox] xMin]]
+set sides {
+  west {in_* out_* done_irq clk_bm bm_reset_n}
+  north {ring_* clk_cfg cfg_reset_n scan_* test_mode}
+  south {clk_ch clk_ref rate_select core_reset_n}
+}
+set misplaced {}
+set supply {west 0 east 0 other 0}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || [$pin getPlacementStatus] eq "NONE"} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } else {
+    set edge inside
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set west [expr {[$box xMin] == [$die xMin]}]
+        set east [expr {[$box xMax] == [$die xMax]}]
+        if {[[$box getTechLayer] getName] ne "met5" || !($west || $east)} {
+          dict incr supply other
+        }
+        dict incr supply west $west
+        dict incr supply east $east
+      }
+    }
+    continue
+  }
+  set wanted ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $side
+      }
+    }
+  }
+  set layers [expr {$edge in {west east} ? $::env(PIN_LAYER_HORIZONTAL) : $::env(PIN_LAYER_VERTICAL)}]
+  set placed [expr {$edge eq $wanted && $layer eq $layers}]
+  switch $wanted {
+    west { set placed [expr {$placed && [between $y [list $band_low $band_high]]}] }
+    north { set placed [expr {$placed && [between $x $north_channels]}] }
+    south { set placed [expr {$placed && [between $x $notch]}] }
+  }
+  if {!$placed} {
+    lappend misplaced "$name on $edge $layer (designed $wanted)"
+  }
+}
+item "signal pins" [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 5] ", "] : "every port on its designed edge and layer"}]
+item "supply pins" [expr {[dict get $supply west] > 0 && [dict get $supply west] == [dict get $supply east] && [dict get $supply other] == 0}] \
+  "met5 pin shapes: [dict get $supply west] at the west edge, [dict get $supply east] at the east edge, [dict get $supply other] elsewhere"
+
+# routing layers
+set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+item "routing layers" [expr {$::env(MIN_ROUTING_LAYER) eq "met1" && $::env(MAX_ROUTING_LAYER) eq "met4"}] \
+  "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+set above 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+      incr above
+    }
+  }
+}
+item "signal wires" [expr {$above == 0}] "$above wire paths above $::env(MAX_ROUTING_LAYER)"
+
+# scan chains, traced from scan_in through buffers to scan_out
+proc driven_pins {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*$} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[driven_pins $output]
+      }
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc driven_ports {net} {
+  set found [lmap port [$net getBTerms] { $port getName }]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isOutputSignal] && [regexp {__(buf|clkbuf)\w*$} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[driven_ports $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_root {inst} {
+  set pin [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "a port"
+    }
+    set source [$driver getInst]
+    if {[string match {u_*/u_combine} [$source getName]]} {
+      return [lindex [split [$source getName] /] 0]
+    }
+    set pin [$source findITerm CLK]
+    if {$pin eq "NULL"} {
+      set pin [$source findITerm A]
+    }
+  }
+  return unknown
+}
+
+set scan_flops {}
+set unscanned 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {__se?df} $cell]} {
+    dict set scan_flops $inst 0
+  } elseif {[regexp {__e?df} $cell] && ![string match {u_clock_mux/*} [$inst getName]]} {
+    incr unscanned
+  }
+}
+item "scan flops" [expr {$unscanned == 0 && [dict size $scan_flops] > 0}] \
+  "[dict size $scan_flops] scan flops, $unscanned plain flops outside the clock mux"
+
+set roots {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set domains {}
+  set last ""
+  set ending "no scan_out"
+  while {$net ne "NULL"} {
+    set next ""
+    set gate ""
+    foreach pin [driven_pins $net] {
+      if {[[$pin getMTerm] getName] eq "SCD"} {
+        set next [$pin getInst]
+      } elseif {[string match scan_out_gate_* [[$pin getInst] getName]]} {
+        set gate [$pin getInst]
+      }
+    }
+    if {$next eq ""} {
+      if {$gate ne ""} {
+        set ending [join [driven_ports [[$gate findITerm X] getNet]]]
+      }
+      break
+    }
+    if {![dict exists $scan_flops $next] || [dict get $scan_flops $next]} {
+      set ending "a loop at [$next getName]"
+      break
+    }
+    dict set scan_flops $next 1
+    dict set domains [clock_root $next] 1
+    set last [$next getName]
+    incr length
+    set net [[$next findITerm Q] getNet]
+  }
+  set single [expr {[dict size $domains] == 1}]
+  lappend roots [lindex [dict keys $domains] 0]
+  set proper [expr {$ending eq "scan_out\[$chain\]" && $single && ![string match */first_stage* $last]}]
+  item "scan chain $chain" [expr {$proper && $length > 0}] \
+    "$length flops on [join [dict keys $domains] {, }], ends at $ending"
+}
+set loose [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]]
+set wanted {u_bm_clock 1 u_cfg_clock 1 u_clock_mux 6}
+set counted {}
+foreach root $roots {
+  dict incr counted $root
+}
+item "scan chain roots" [expr {$loose == 0 && [lsort -stride 2 $counted] eq [lsort -stride 2 $wanted]}] \
+  "chains by clock root: $counted, $loose scan flops in no chain"
+
+puts "floorplan check: $failures failed"
+if {$failures} {
+  exit 1
+}
