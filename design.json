@@ -94,7 +94,8 @@
       "+test=reset_core",
       "+test=reset_bm",
       "+test=reset_cfg",
-      "+test=switch"
+      "+test=switch",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -168,3 +168,30 @@ covers it. A run that is named but not yet built is marked as planned.
      - high
      - ``CLOCK_STATUS`` is synchronized directly from the mux's two enables.
      - Bench run ``switch`` reads ``CLOCK_STATUS`` after each switch.
+   * - R19
+     - The first synthesis gave 0.293 mm2 of cells at TAPS = 10, against the
+       0.43 mm2 the plan assumed. With the north row fixing the width at
+       about 1,900 um, 45% utilization gave a 1.71:1 outline, beyond the
+       1.6:1 limit of R10.
+     - medium
+     - The macro rows are rearranged (north ``u_trajectory[0]``,
+       ``u_window[1]``, ``u_window[2]``; south ``u_window[0]``,
+       ``u_trajectory[1]``, ``u_trajectory[2]`` turned by 90 degrees), which
+       balances the rows at about 1,590 um, and the width is derived from
+       1.5:1 and the area. Each slot's macros still face each other across
+       the band.
+     - CI floorplan check on the placed database (aspect ratio, utilization,
+       rows, orientation, channels).
+   * - R20
+     - Three slots rotate together, so a new sector's partly loaded first
+       window holds back the rotation that sends the previous sector's last
+       window to the output. A buffer manager that starts a sector and then
+       waits for the previous sector's ``done_irq`` before sending the rest
+       waits forever.
+     - medium
+     - No change to the rotation, which would cost a window of throughput at
+       every sector boundary. The interface specification states the rule:
+       once a sector has started, its beats must keep coming without waiting
+       for an earlier sector's ``done_irq``.
+     - Stated in the interface specification (Sample input). No test waits on
+       ``done_irq`` in mid-sector.

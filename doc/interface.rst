@@ -190,7 +190,10 @@ beat without ``in_tlast``. On the beat with ``in_tlast`` they give the number of
 valid samples in that beat, from sample 0 up. A count of 0 or above 10 is taken
 as 10. A sector therefore holds at least one sample, and has no upper length.
 Sectors may follow each other without a gap, and a new sector may start to load
-while the previous one is still being processed.
+while the previous one is still being processed. Once a sector has started,
+its remaining beats must follow without waiting for an earlier sector's
+``done_irq``, because the last window of the earlier sector leaves the output
+only after the next sector has filled a window or ended.
 
 ``in_tready`` is low while the core or the clk_bm domain is in reset, and while
 the input buffer is full. It never depends combinationally on ``in_tvalid``.

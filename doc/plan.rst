@@ -254,38 +254,54 @@ Floorplan
 ---------
 
 The macros stand in two rows, flush with the north and south core edges, with
-a logic band between them. Each macro faces its port-0 pins to the band, and
-each slot's two macros stand across the band from each other.
+a logic band between them. Each macro faces its port-0 pins to the band or to
+a channel that opens into it, and each slot's two macros stand across the band
+from each other.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - West to east
+     - Width of macros
    * - north
-     - ``u_trajectory[0]``, ``u_trajectory[1]``, ``u_window[2]``
+     - ``u_trajectory[0]``, ``u_window[1]``, ``u_window[2]``
+     - 683.1 + 455.3 + 455.3 = 1,593.7 um
    * - south
-     - ``u_window[0]``, ``u_window[1]``, a notch, ``u_trajectory[2]``
+     - ``u_window[0]``, ``u_trajectory[1]``, ``u_trajectory[2]`` turned by
+       90 degrees
+     - 455.3 + 683.1 + 416.54 = 1,554.9 um
 
-The north row sets the core width: 683.1 + 683.1 + 455.3 = 1,821.5 um of
-macros and two channels of at least 40 um, about 1,900 um. The height follows
-from the starting utilization of 45%, taken as synthesized standard-cell area
-over the core area left beside the macros. The three 512x32 macros take
-3 x 683.1 x 416.54 = 853,600 um2 and the three 1024x8 macros
-3 x 455.3 x 446.46 = 609,800 um2, 1.46 mm2 in all. With A the synthesized cell
-area, the core area is A / 0.45 + 1.46 mm2, and the height is that area over
-the width. The outline is 1.5:1 when A is about 0.43 mm2 and 1.6:1 when A is
-about 0.36 mm2. If the cells are smaller the aspect ratio grows, and beyond
-1.6:1 the macro arrangement is redesigned.
+The outline is sized from the synthesized standard-cell area A and the
+starting utilization of 45%, taken as A over the core area left beside the
+macros. The three 512x32 macros take 3 x 683.1 x 416.54 = 853,600 um2 and the
+three 1024x8 macros 3 x 455.3 x 446.46 = 609,800 um2, 1.46 mm2 in all. The core
+area is then A / 0.45 + 1.46 mm2, its width the square root of 1.5 times that
+area, and its height the area over the width, so the outline is 1.5:1 whatever
+A is. The width left in each row beyond its macros goes to its two channels in
+equal parts. At the first synthesis (A = 0.293 mm2 at TAPS = 10) the core is
+about 1,781 x 1,187 um, the north channels about 93 um and the south channels
+about 113 um wide. The check holds every channel to at least 40 um.
+
+The plan first stood the three trajectory macros' long sides in the rows
+(north ``u_trajectory[0]``, ``u_trajectory[1]``, ``u_window[2]``), so the north
+row fixed the core width at about 1,900 um. With the real cell area, 45%
+utilization then gave 1.71:1, beyond the 1.6:1 at which the plan called for a
+new arrangement. Turning one trajectory macro and moving one window macro to
+the north row balances the two rows at about 1,590 um, which frees the width.
+The turned macro leaves a gap of about 58 um under ``u_window[2]`` at the east
+end of the band, which carries only routing.
 
 The band holds the logic in data-flow order from the west edge: stream FIFOs,
 ports and unpacker beside the west pins, the forward loop, the output stage,
 then the backward loop and splice buffer toward the east. Each macro's
 read-data register sits at its port-0 pins, because read data appears after
 the falling edge and leaves half a cycle. The clock mux and root gates sit in
-the band above the south notch, where the clock pins enter, so that the core
-tree is rooted at the band's centre. The ring node sits below the channel
-through which the ring pins enter from the north. Soft blockages keep the
+the band above the south channel between ``u_window[0]`` and
+``u_trajectory[1]``, where the clock pins enter, so that the core tree is
+rooted near the band's centre. The ring node sits below the north channel
+between ``u_trajectory[0]`` and ``u_window[1]``, through which the ring and
+scan pins enter. Soft blockages keep the
 channels' mouths free for routing.
 
 .. list-table::

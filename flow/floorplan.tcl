@@ -34,12 +34,6 @@ if {[dict size $macros] != 6} {
   error "expected six slot macros, found [dict keys $macros]"
 }
 
-proc microns {inst side} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  expr {double([$master get$side]) / $dbu}
-}
-
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -47,14 +41,34 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# core width from the north row and two narrow channels
-set north {trajectory0 trajectory1 window2}
-set south {window0 window1 trajectory2}
-set north_width 0.0
-foreach name $north {
-  set north_width [expr {$north_width + [microns [dict get $macros $name] Width]}]
+# rows west to east with each macro's orientation and its width and height
+# as placed
+set north {trajectory0 MY window1 MY window2 R0}
+set south {window0 R180 trajectory1 MX trajectory2 R270}
+set footprint {}
+foreach {name orient} [concat $north $south] {
+  set master [[dict get $macros $name] getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    dict set footprint $name [list $height $width]
+  } else {
+    dict set footprint $name [list $width $height]
+  }
 }
-set core_width [expr {ceil(($north_width + 2 * $::env(CHANNEL_MIN)) / $site_width) * $site_width}]
+proc width_of {name} {
+  lindex [dict get $::footprint $name] 0
+}
+proc height_of {name} {
+  lindex [dict get $::footprint $name] 1
+}
+proc row_width {row} {
+  set total 0.0
+  foreach {name orient} $row {
+    set total [expr {$total + [width_of $name]}]
+  }
+  return $total
+}
 
 # macro top edges about 0.8 um above a multiple of 6.9 um have routed
 # cleanly, so both core edges are chosen on the row grid to come near that
@@ -72,8 +86,8 @@ set best 1e9
 for {set rows [expr {int(ceil($::env(CORE_MARGIN) / $row_height))}]} {$rows < 8} {incr rows} {
   set y [expr {$rows * $row_height}]
   set miss 0.0
-  foreach name $south {
-    set miss [expr {max($miss, [off_grid [expr {$y + [microns [dict get $macros $name] Height]}]])}]
+  foreach {name orient} $south {
+    set miss [expr {max($miss, [off_grid [expr {$y + [height_of $name]}]])}]
   }
   if {$miss < $best - 0.01} {
     set best $miss
@@ -81,22 +95,40 @@ for {set rows [expr {int(ceil($::env(CORE_MARGIN) / $row_height))}]} {$rows < 8}
   }
 }
 
-# core height from the utilization of the area beside the macros, moved by
-# a row or two where that brings the top edge within 1.2 um of the grid
+# core area from the utilization of the area beside the macros, and the
+# height for the aspect ratio, taken down by a row or two where that brings
+# the top edge within 1.2 um of the grid; the width then keeps the area, so
+# the outline never falls below its aspect ratio
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set rows [expr {int(ceil(($macro_area + $cell_area / $target) / $core_width / $row_height))}]
+set core_area [expr {$cell_area / $target + $macro_area}]
+set rows [expr {int(floor(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height))}]
 set core_rows $rows
-foreach candidate [list $rows [expr {$rows + 1}] [expr {$rows - 1}] [expr {$rows + 2}] [expr {$rows - 2}]] {
+foreach candidate [list $rows [expr {$rows - 1}] [expr {$rows - 2}]] {
   if {[off_grid [expr {$core_y + $candidate * $row_height}]] <= 1.2} {
     set core_rows $candidate
     break
   }
 }
 set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 set die_width [expr {$core_right + $core_x}]
 set die_height [expr {$core_top + $core_y}]
+
+# each row's spare width is shared by its two channels, with the middle
+# macro on the site grid
+set channels {}
+foreach row [list $north $south] {
+  set first [width_of [lindex $row 0]]
+  set spare [expr {$core_width - [row_width $row]}]
+  set offset [expr {floor(($first + 0.5 * $spare) / $site_width) * $site_width}]
+  lappend channels [expr {$offset - $first}] [expr {$spare - $offset + $first}]
+}
+lassign $channels north_west north_east south_west south_east
+if {[tcl::mathfunc::min {*}$channels] < $::env(CHANNEL_WIDE)} {
+  error [format "channels of %s um, narrower than %s um" [lmap width $channels { format %.2f $width }] $::env(CHANNEL_WIDE)]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -104,31 +136,27 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # port 0 has its data pins on the bottom edge and its control pins low on
-# the west edge, so each orientation turns the data to the band between the
-# rows and the control pins to a channel
-proc place_slot {inst x y orient} {
+# the west edge. The rows turn the data to the band and the control pins to
+# a channel, and the turned u_trajectory[2] (R270) has its data on the west
+# edge, in the channel beside u_trajectory[1], and its control pins on the
+# north edge, facing the band.
+proc place_slot {name x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orient
+  set inst [dict get $::macros $name]
+  $inst setOrient [dict get [concat $::north $::south] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
-set trajectory_width [microns [dict get $macros trajectory0] Width]
-set trajectory_height [microns [dict get $macros trajectory0] Height]
-set window_width [microns [dict get $macros window0] Width]
-set window_height [microns [dict get $macros window0] Height]
-
 # north row, flush with the core top
-place_slot [dict get $macros trajectory0] $core_x [expr {$core_top - $trajectory_height}] MY
-set x [expr {$core_x + floor(($trajectory_width + 0.5 * ($core_width - $north_width)) / $site_width) * $site_width}]
-place_slot [dict get $macros trajectory1] $x [expr {$core_top - $trajectory_height}] R0
-place_slot [dict get $macros window2] [expr {$core_right - $window_width}] [expr {$core_top - $window_height}] R0
+place_slot trajectory0 $core_x [expr {$core_top - [height_of trajectory0]}]
+place_slot window1 [expr {$core_x + [width_of trajectory0] + $north_west}] [expr {$core_top - [height_of window1]}]
+place_slot window2 [expr {$core_right - [width_of window2]}] [expr {$core_top - [height_of window2]}]
 
-# south row, flush with the core bottom, with the notch for the clock pins
-place_slot [dict get $macros window0] $core_x $core_y R180
-set x [expr {$core_x + ceil(($window_width + $::env(CHANNEL_WIDE)) / $site_width) * $site_width}]
-place_slot [dict get $macros window1] $x $core_y R180
-place_slot [dict get $macros trajectory2] [expr {$core_right - $trajectory_width}] $core_y MX
+# south row, flush with the core bottom
+place_slot window0 $core_x $core_y
+place_slot trajectory1 [expr {$core_x + [width_of window0] + $south_west}] $core_y
+place_slot trajectory2 [expr {$core_right - [width_of trajectory2]}] $core_y
 
 # keep-outs
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -137,21 +165,90 @@ dict for {name inst} $macros {
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# soft blockages keep the placer from filling the channels, which would
-# crowd the routes at their mouths
-proc channel_blockage {west east} {
-  set left [$west getBBox]
-  set right [$east getBBox]
+# soft blockages keep the placer out of the channels' mouths, where the
+# routes from the macros' port-0 pins turn into the band
+proc mouth_blockage {west east} {
+  set left [[dict get $::macros $west] getBBox]
+  set right [[dict get $::macros $east] getBBox]
+  set depth [expr {round($::env(CHANNEL_MOUTH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set y_low [expr {max([$left yMin], [$right yMin])}]
   set y_high [expr {min([$left yMax], [$right yMax])}]
+  if {$y_high == [[[ord::get_db_block] getCoreArea] yMax]} {
+    set y_high [expr {min($y_high, $y_low + $depth)}]
+  } else {
+    set y_low [expr {max($y_low, $y_high - $depth)}]
+  }
   set blockage [odb::dbBlockage_create [ord::get_db_block] [$left xMax] $y_low [$right xMin] $y_high]
   $blockage setSoft
 }
-channel_blockage [dict get $macros trajectory0] [dict get $macros trajectory1]
-channel_blockage [dict get $macros trajectory1] [dict get $macros window2]
-channel_blockage [dict get $macros window0] [dict get $macros window1]
+mouth_blockage trajectory0 window1
+mouth_blockage window1 window2
+mouth_blockage window0 trajectory1
+mouth_blockage trajectory1 trajectory2
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL)
+
+# clock mux and root gates packed into the rows above the mouth of the
+# channel that brings the clocks in, so the core tree starts near the middle
+# of the band. They are fixed there because the placer counts every blockage
+# against the area of a fence region, which leaves a small fence beside the
+# channel blockages no room at all.
+set clock_roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(clock_mux|load_gate|backward_gate|output_gate)/} [$inst getName]]} {
+    lappend clock_roots [list [$inst getName] $inst]
+  }
+}
+set clock_roots [lmap entry [lsort -index 0 $clock_roots] { lindex $entry 1 }]
+set mouth_west [[dict get $macros window0] getBBox]
+set mouth_east [[dict get $macros trajectory1] getBBox]
+set clock_left [$mouth_west xMax]
+set clock_right [$mouth_east xMin]
+set clock_bottom [expr {max([$mouth_west yMax], [$mouth_east yMax]) + $halo}]
+
+set rows_above {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $clock_bottom && [$box xMin] <= $clock_left && [$box xMax] >= $clock_right} {
+    lappend rows_above [list [$box yMin] $row]
+  }
+}
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [$box yMin] >= $clock_bottom && [$box xMax] > $clock_left && [$box xMin] < $clock_right} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set step [$site getWidth]
+set queue $clock_roots
+foreach entry [lsort -integer -index 0 $rows_above] {
+  lassign $entry y row
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + int(ceil(double($clock_left - $origin) / $step)) * $step}]
+  set blocked [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set width [[$inst getMaster] getWidth]
+    foreach span $blocked {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [expr {$origin + int(ceil(double($high - $origin) / $step)) * $step}]
+      }
+    }
+    if {$x + $width > $clock_right} break
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+    set queue [lrange $queue 1 end]
+  }
+  if {![llength $queue]} break
+}
+if {[llength $queue]} {
+  error "[llength $queue] clock root cells do not fit above the clock channel"
+}
 
 # pins, spread evenly over their span in the order given
 proc place_edge_pins {names edge layer low high} {
@@ -180,26 +277,26 @@ proc bus {name width} {
 
 proc channel_span {west east} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {double([[$west getBBox] xMax]) / $dbu}] [expr {double([[$east getBBox] xMin]) / $dbu}]
+  set west_box [[dict get $::macros $west] getBBox]
+  set east_box [[dict get $::macros $east] getBBox]
+  list [expr {double([$west_box xMax]) / $dbu}] [expr {double([$east_box xMin]) / $dbu}]
 }
 
 # streams from the west into the band, inputs below the clock
-set band_low [expr {$core_y + max($window_height, $trajectory_height) + $::env(MACRO_HALO)}]
-set band_high [expr {$core_top - max($window_height, $trajectory_height) - $::env(MACRO_HALO)}]
+set band_low [expr {$core_y + [height_of window0] + $::env(MACRO_HALO)}]
+set band_high [expr {$core_top - [height_of trajectory0] - $::env(MACRO_HALO)}]
 set west_pins [concat [bus in_tdata 64] in_tvalid in_tlast in_tready bm_reset_n clk_bm \
   done_irq out_tready out_tlast out_tvalid [lreverse [bus out_tdata 64]]]
 place_edge_pins $west_pins west $::env(PIN_LAYER_HORIZONTAL) $band_low $band_high
 
-# ring through the western north channel, scan through the eastern one
-lassign [channel_span [dict get $macros trajectory0] [dict get $macros trajectory1]] low high
-set ring_pins [concat [bus ring_in_data 8] ring_in_frame cfg_reset_n clk_cfg ring_out_frame [bus ring_out_data 8]]
-place_edge_pins $ring_pins north $::env(PIN_LAYER_VERTICAL) $low $high
-lassign [channel_span [dict get $macros trajectory1] [dict get $macros window2]] low high
-set scan_pins [concat [bus scan_in 8] test_mode scan_clk scan_enable [bus scan_out 8]]
-place_edge_pins $scan_pins north $::env(PIN_LAYER_VERTICAL) $low $high
+# ring and scan through the western north channel
+lassign [channel_span trajectory0 window1] low high
+set north_pins [concat [bus ring_in_data 8] ring_in_frame cfg_reset_n clk_cfg ring_out_frame [bus ring_out_data 8] \
+  [bus scan_in 8] test_mode scan_clk scan_enable [bus scan_out 8]]
+place_edge_pins $north_pins north $::env(PIN_LAYER_VERTICAL) $low $high
 
-# clock sources and select through the notch below the mux
-lassign [channel_span [dict get $macros window1] [dict get $macros trajectory2]] low high
+# clock sources and select through the western south channel, below the mux
+lassign [channel_span window0 trajectory1] low high
 place_edge_pins {clk_ch rate_select core_reset_n clk_ref} south $::env(PIN_LAYER_VERTICAL) $low $high
 
 source [file join [file dirname [info script]] scan_replace.tcl]
@@ -212,5 +309,13 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" \
   $die_width $die_height $core_width $core_height [expr {$core_width / $core_height}]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f%% of the core beside the macros" \
   $cell_area $macro_area [expr {100.0 * $cell_area / $macro_core}]]
+puts [format "floorplan: channels %.2f and %.2f um (north), %.2f and %.2f um (south)" {*}$channels]
+foreach {name orient} [concat $north $south] {
+  set inst [dict get $macros $name]
+  puts [format "floorplan: %-12s %-6s at (%.2f, %.2f) um" $name $orient \
+    [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}]]
+}
+puts [format "floorplan: %d clock root cells from (%.2f, %.2f) um up to row %.2f um" [llength $clock_roots] \
+  [expr {double($clock_left) / $dbu}] [expr {double($clock_bottom) / $dbu}] [expr {double($y) / $dbu}]]
 
 write_db $::env(BUILD_DIR)/floorplan/$::env(DESIGN_NAME).odb

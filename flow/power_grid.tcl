@@ -19,6 +19,44 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width $width -pitch $pitch -offset [expr {$pitch / 2}]
 add_pdn_stripe -grid core -layer met5 -width $width -pitch $pitch -offset [expr {$pitch / 2}] -extend_to_boundary
+
+# the turned macro has the met4 sides of its supply rings running east to
+# west, parallel to the met5 straps, so a pair of straps is added over the
+# rings' south sides, which lie below the first regular strap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+  set transform [$inst getTransform]
+  set sides {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] ni {POWER GROUND}} continue
+    set lowest 1e12
+    foreach mpin [[$pin getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "met4"} continue
+        set corners [list [odb::new_Point [$box xMin] [$box yMin]] [odb::new_Point [$box xMax] [$box yMax]]]
+        foreach corner $corners {
+          $transform apply $corner
+        }
+        lassign [lmap corner $corners { $corner x }] x_low x_high
+        lassign [lmap corner $corners { $corner y }] y_low y_high
+        if {abs($x_high - $x_low) > abs($y_high - $y_low)} {
+          set lowest [expr {min($lowest, 0.5 * ($y_low + $y_high))}]
+        }
+      }
+    }
+    lappend sides [list [expr {($lowest - $core_bottom) / $dbu}] [[$pin getNet] getName]]
+  }
+  lassign [lsort -real -index 0 $sides] first second
+  set spacing [expr {[lindex $second 0] - [lindex $first 0] - $width}]
+  add_pdn_stripe -grid core -layer met5 -width $width -pitch $pitch -spacing $spacing -offset [lindex $first 0] \
+    -number_of_straps 1 -nets [list [lindex $first 1] [lindex $second 1]] -extend_to_boundary
+  puts [format "grid: met5 straps on %s and %s at %.2f and %.2f um above the core for %s" \
+    [lindex $first 1] [lindex $second 1] [lindex $first 0] [lindex $second 0] [$inst getName]]
+}
+
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

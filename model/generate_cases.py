@@ -31,9 +31,10 @@ CASES = (
     Case("lengths", 4, (1, 10, 1024, 1025, 2049, 1026, 63, 64, 65, 100, 127, 128, 502, 503, 2048, 3127),
          loose_fields=True),
     Case("offset", 5, (6000, 6000, 6000), bit_periods=(1.002, 0.998, 1.0015)),
-    Case("registers", 6, (3000, 3000, 3000, 3000), registers=(RESET, RAISED, RESET, LOWERED)),
+    Case("registers", 6, (3500, 2000, 4500, 3000, 3000), registers=(RESET, RAISED, RESET, RAISED, LOWERED)),
     Case("resets", 7, (3000, 2000, 4000, 1500, 2500, 3500, 1200, 2200)),
     Case("switch", 8, (8000, 5000, 7000)),
+    Case("scan", 9, (600, 1500), registers=(RAISED, RESET)),
 )
 
 

@@ -1,4 +1,4 @@
-set settings {PLACED_DB CORE_UTILIZATION ASPECT_RATIO_MIN ASPECT_RATIO_MAX CHANNEL_MIN CHANNEL_WIDE NOTCH_WIDTH
+set settings {PLACED_DB CORE_UTILIZATION ASPECT_RATIO_MIN ASPECT_RATIO_MAX CHANNEL_MIN CHANNEL_MOUTH
   MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL}
 foreach name $settings {
   if {![info exists ::env($name)]} {
@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
 proc item {name passed detail} {
-  puts [format "%s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  puts [format "%s %-42s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
   }
@@ -30,10 +30,10 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
 # macro rows, west to east, with the orientation that turns port 0 to the
-# band and its control pins to a channel
+# band or to a channel
 set rows {
-  north {{u_trajectory[0]} MY {u_trajectory[1]} R0 {u_window[2]} R0}
-  south {{u_window[0]} R180 {u_window[1]} R180 {u_trajectory[2]} MX}
+  north {{u_trajectory[0]} MY {u_window[1]} MY {u_window[2]} R0}
+  south {{u_window[0]} R180 {u_trajectory[1]} MX {u_trajectory[2]} R270}
 }
 set macros {}
 set macro_area 0.0
@@ -76,13 +76,24 @@ dict for {row expected} $rows {
     item "macro $name" [expr {[$inst getOrient] eq $orient && $flush && $on_grid && [$inst isFixed]}] \
       "[$inst getOrient] (designed $orient), $row row, [expr {$flush ? "flush" : "not flush"}] with the core edge, [expr {$on_grid ? "on" : "off"}] the grid, [$inst getPlacementStatus]"
 
-    # port 0 data toward the band, control pins away from the core's sides
-    set data [[$inst findITerm {dout0[0]}] getBBox]
-    set control [[$inst findITerm clk0] getBBox]
-    set toward [expr {$row eq "north" ? [$data yMin] == [$box yMin] : [$data yMax] == [$box yMax]}]
-    set inward [expr {[$control xMin] > [$core xMin] && [$control xMax] < [$core xMax]}]
-    item "port 0 of $name" [expr {$toward && $inward}] \
-      [format "data pins %s the band, clk0 at x %.2f um" [expr {$toward ? "face" : "turn away from"}] [um [$control xMin]]]
+    # port 0 toward the band or a channel, never a core edge
+    set edges {}
+    set outward 0
+    foreach pin [$inst getITerms] {
+      if {![regexp {^(din0|dout0|addr0|wmask0)\[|^(csb0|web0|clk0)$} [[$pin getMTerm] getName]]} continue
+      set area [$pin getBBox]
+      foreach edge {west east south north} touching [list [expr {[$area xMin] == [$box xMin]}] [expr {[$area xMax] == [$box xMax]}] \
+          [expr {[$area yMin] == [$box yMin]}] [expr {[$area yMax] == [$box yMax]}]] \
+          outside [list [expr {[$box xMin] == [$core xMin]}] [expr {[$box xMax] == [$core xMax]}] \
+          [expr {[$box yMin] == [$core yMin]}] [expr {[$box yMax] == [$core yMax]}]] {
+        if {$touching} {
+          dict incr edges $edge
+          incr outward $outside
+        }
+      }
+    }
+    item "port 0 of $name" [expr {[dict size $edges] > 0 && $outward == 0}] \
+      "pins by edge: $edges, $outward on a core edge"
 
     if {$previous ne ""} {
       lappend gaps $row [list $previous $name] [um [expr {[$box xMin] - [[[dict get $macros $previous] getBBox] xMax]}]]
@@ -95,17 +106,14 @@ dict for {row expected} $rows {
     "flush with the core's west and east edges"
 }
 
-# channels, and the notch of the south row
+# channels, and the band at the east end between the north row and the
+# turned macro
+set north_east [[[dict get $macros [lindex [dict get $rows north] end-1]] getBBox] yMin]
+set south_east [[[dict get $macros [lindex [dict get $rows south] end-1]] getBBox] yMax]
+lappend gaps band {} [um [expr {$north_east - $south_east}]]
 foreach {row pair width} $gaps {
-  set low $::env(CHANNEL_MIN)
-  set high 1e9
-  if {$pair eq {{u_window[0]} {u_window[1]}}} {
-    set low $::env(CHANNEL_WIDE)
-  } elseif {$pair eq {{u_window[1]} {u_trajectory[2]}}} {
-    set low [expr {0.95 * $::env(NOTCH_WIDTH)}]
-    set high [expr {1.05 * $::env(NOTCH_WIDTH)}]
-  }
-  item "channel [join $pair { to }]" [expr {$width >= $low && $width <= $high}] [format "%.2f um" $width]
+  set label [expr {$row eq "band" ? "band at the east end" : "channel [join $pair { to }]"}]
+  item $label [expr {$width >= $::env(CHANNEL_MIN)}] [format "%.2f um, at least %s" $width $::env(CHANNEL_MIN)]
 }
 
 # keep-outs and soft blockages
@@ -124,39 +132,40 @@ dict for {name inst} $macros {
   }
   item "keep-out of $name" [expr {$given && $crossed == 0}] "halo [expr {$given ? "set" : "missing"}], $crossed rows inside it"
 }
+set depth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
 foreach {row pair width} $gaps {
-  if {$pair eq {{u_window[1]} {u_trajectory[2]}}} continue
+  if {$row eq "band"} continue
   set west [[dict get $macros [lindex $pair 0]] getBBox]
   set east [[dict get $macros [lindex $pair 1]] getBBox]
+  set low [expr {max([$west yMin], [$east yMin])}]
+  set high [expr {min([$west yMax], [$east yMax])}]
+  if {$row eq "north"} {
+    set high [expr {min($high, $low + $depth)}]
+  } else {
+    set low [expr {max($low, $high - $depth)}]
+  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     if {[$blockage isSoft] && [$area xMin] <= [$west xMax] && [$area xMax] >= [$east xMin] &&
-        [$area yMin] <= max([$west yMin], [$east yMin]) && [$area yMax] >= min([$west yMax], [$east yMax])} {
+        [$area yMin] <= $low && [$area yMax] >= $high} {
       set covered 1
     }
   }
-  item "soft blockage [join $pair { to }]" $covered "over the channel"
+  item "soft blockage [join $pair { to }]" $covered [format "over the mouth, %.0f um deep" [um [expr {$high - $low}]]]
 }
 
-# pins by edge
+# pins by edge, the west ones within the band and the others within the
+# western channel of their row
 set north_row [lmap {name orient} [dict get $rows north] { dict get $macros $name }]
 set south_row [lmap {name orient} [dict get $rows south] { dict get $macros $name }]
-set band_low [tcl::mathfunc::max {*}[lmap inst $south_row { [$inst getBBox] yMax }]]
-set band_high [tcl::mathfunc::min {*}[lmap inst $north_row { [$inst getBBox] yMin }]]
-proc between {value spans} {
-  foreach {low high} $spans {
-    if {$value >= $low && $value <= $high} {
-      return 1
-    }
-  }
-  return 0
+set band [list [[[lindex $south_row 0] getBBox] yMax] [[[lindex $north_row 0] getBBox] yMin]]
+set north_channel [list [[[lindex $north_row 0] getBBox] xMax] [[[lindex $north_row 1] getBBox] xMin]]
+set south_channel [list [[[lindex $south_row 0] getBBox] xMax] [[[lindex $south_row 1] getBBox] xMin]]
+proc between {value span} {
+  lassign $span low high
+  expr {$value >= $low && $value <= $high}
 }
-set north_channels {}
-foreach west [lrange $north_row 0 end-1] east [lrange $north_row 1 end] {
-  lappend north_channels [[$west getBBox] xMax] [[$east getBBox] xMin]
-}
-set notch [list [[[lindex $south_row 1] getBBox] xMax] [[[lindex $south_row 2] getBBox] xMin]]
 set sides {
   west {in_* out_* done_irq clk_bm bm_reset_n}
   north {ring_* clk_cfg cfg_reset_n scan_* test_mode}
@@ -211,9 +220,9 @@ foreach bterm [$block getBTerms] {
   set layers [expr {$edge in {west east} ? $::env(PIN_LAYER_HORIZONTAL) : $::env(PIN_LAYER_VERTICAL)}]
   set placed [expr {$edge eq $wanted && $layer eq $layers}]
   switch $wanted {
-    west { set placed [expr {$placed && [between $y [list $band_low $band_high]]}] }
-    north { set placed [expr {$placed && [between $x $north_channels]}] }
-    south { set placed [expr {$placed && [between $x $notch]}] }
+    west { set placed [expr {$placed && [between $y $band]}] }
+    north { set placed [expr {$placed && [between $x $north_channel]}] }
+    south { set placed [expr {$placed && [between $x $south_channel]}] }
   }
   if {!$placed} {
     lappend misplaced "$name on $edge $layer (designed $wanted)"
@@ -223,6 +232,22 @@ item "signal pins" [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 5] ", "] : "every port on its designed edge and layer"}]
 item "supply pins" [expr {[dict get $supply west] > 0 && [dict get $supply west] == [dict get $supply east] && [dict get $supply other] == 0}] \
   "met5 pin shapes: [dict get $supply west] at the west edge, [dict get $supply east] at the east edge, [dict get $supply other] elsewhere"
+
+# clock mux and root gates in the band above the channel that brings the
+# clocks in
+set clock_cells 0
+set astray {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(clock_mux|load_gate|backward_gate|output_gate)/} [$inst getName]]} continue
+  incr clock_cells
+  set box [$inst getBBox]
+  if {[$box xMin] < [lindex $south_channel 0] || [$box xMax] > [lindex $south_channel 1] ||
+      [$box yMin] < [lindex $band 0] || [$box yMax] > [lindex $band 1]} {
+    lappend astray [$inst getName]
+  }
+}
+item "clock roots" [expr {$clock_cells > 0 && [llength $astray] == 0}] \
+  "[llength $astray] of $clock_cells cells of the clock mux and root gates lie outside the band above the clock channel [lrange $astray 0 3]"
 
 # routing layers
 set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]

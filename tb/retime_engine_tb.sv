@@ -68,6 +68,13 @@ module retime_engine_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // bench clocks, which follow scan_clk in test mode as the engine's trees do
+  logic        bm_clock;
+  logic        cfg_clock;
+
+  assign bm_clock = test_mode ? scan_clk : clk_bm;
+  assign cfg_clock = test_mode ? scan_clk : clk_cfg;
+
   retime_engine dut (
     .clk_ch         (clk_ch),
     .clk_ref        (clk_ref),
@@ -105,7 +112,7 @@ module retime_engine_tb;
   logic ring_failed;
 
   stream_monitor u_stream_monitor (
-    .clock        (clk_bm),
+    .clock        (bm_clock),
     .core_reset_n (core_reset_n),
     .bm_reset_n   (bm_reset_n),
     .in_tready    (in_tready),
@@ -120,16 +127,17 @@ module retime_engine_tb;
   );
 
   ring_monitor u_ring_monitor (
-    .clock      (clk_cfg),
-    .reset_n    (cfg_reset_n),
-    .in_data    (ring_in_data),
-    .in_frame   (ring_in_frame),
-    .out_data   (ring_out_data),
-    .out_frame  (ring_out_frame),
-    .quiet      (bench_failed),
-    .read_count (ring_read_count),
-    .read_value (ring_read_value),
-    .failed     (ring_failed)
+    .clock         (cfg_clock),
+    .reset_n       (cfg_reset_n),
+    .release_edges (test_mode ? 1 : 4),
+    .in_data       (ring_in_data),
+    .in_frame      (ring_in_frame),
+    .out_data      (ring_out_data),
+    .out_frame     (ring_out_frame),
+    .quiet         (bench_failed),
+    .read_count    (ring_read_count),
+    .read_value    (ring_read_value),
+    .failed        (ring_failed)
   );
 
   bit bench_failed = 1'b0;
@@ -424,7 +432,7 @@ module retime_engine_tb;
 
   // resets are asserted away from the clk_bm edges and from the drive times just after them
   task automatic reset_moment();
-    @(posedge clk_bm);
+    @(posedge bm_clock);
     #(2.0 + $urandom_range(0, 8000) / 1000.0);
   endtask
 
@@ -496,7 +504,7 @@ module retime_engine_tb;
       begin #(300.0 + $urandom_range(0, 400000) / 1000.0); release_reset(CFG); end
     join
     // the node must be out of its reset synchronizer before the first frame
-    repeat (12) @(posedge clk_cfg);
+    repeat (12) @(posedge cfg_clock);
   endtask
 
   // stream bookkeeping at each clk_bm edge
@@ -557,7 +565,7 @@ module retime_engine_tb;
     end
   endfunction
 
-  always @(posedge clk_bm) begin
+  always @(posedge bm_clock) begin
     if (checking) begin
       if (in_tvalid && in_tready) note_input_beat();
       if (out_tvalid && out_tready && !closing_due && core_reset_n && bm_reset_n) check_output_beat();
@@ -567,7 +575,7 @@ module retime_engine_tb;
   // input stream
 
   task automatic bm_step();
-    @(posedge clk_bm);
+    @(posedge bm_clock);
     #1.0;
   endtask
 
@@ -628,13 +636,13 @@ module retime_engine_tb;
   // out_tready moves later in the cycle than in_tvalid, so that in_tready is seen against in_tvalid alone
   task automatic drive_output_ready();
     forever begin
-      @(posedge clk_bm);
+      @(posedge bm_clock);
       #3.0;
       if (ready_forced || output_stall_percent == 0) begin
         out_tready = 1'b1;
       end else if (long_output_stalls && $urandom_range(0, 1999) == 0) begin
         out_tready = 1'b0;
-        repeat ($urandom_range(100, 400)) @(posedge clk_bm);
+        repeat ($urandom_range(100, 400)) @(posedge bm_clock);
         #3.0;
       end else begin
         out_tready = $urandom_range(0, 99) >= output_stall_percent;
@@ -647,7 +655,7 @@ module retime_engine_tb;
   task automatic ring_acquire();
     ring_waiting++;
     while (ring_busy || !cfg_reset_n || $realtime < cfg_release_time + 6 * CFG_PERIOD)
-      @(posedge clk_cfg);
+      @(posedge cfg_clock);
     ring_busy = 1'b1;
     ring_waiting--;
   endtask
@@ -685,7 +693,7 @@ module retime_engine_tb;
     foreach (frames[i]) if (frames[i].node == NODE_ADDRESS && !frames[i].write) expected_reads++;
     values = {};
     ring_driving = 1'b1;
-    @(posedge clk_cfg);
+    @(posedge cfg_clock);
     #1.0;
     base = ring_read_count;
     started = $realtime;
@@ -698,7 +706,7 @@ module retime_engine_tb;
           2: ring_in_data = frames[i].data[15:8];
           default: ring_in_data = frames[i].data[7:0];
         endcase
-        @(posedge clk_cfg);
+        @(posedge cfg_clock);
         #1.0;
         if (ring_read_count - base > values.size()) values.push_back(ring_read_value);
       end
@@ -707,7 +715,7 @@ module retime_engine_tb;
     ring_in_frame = 1'b0;
     ring_in_data = 8'($urandom);
     repeat (3) begin
-      @(posedge clk_cfg);
+      @(posedge cfg_clock);
       #1.0;
       if (ring_read_count - base > values.size()) values.push_back(ring_read_value);
     end
@@ -802,7 +810,8 @@ module retime_engine_tb;
           fail($sformatf("register %02h read %04h, expected %04h", frame.address, value, shadow[frame.address[1:0]]));
       CLOCK_STATUS: begin
         if (value[15:2] != 0) fail($sformatf("CLOCK_STATUS read %04h with bits 15:2 set", value));
-        if (started >= clock_valid_from) begin
+        // the enables of the blocked branches are left unjudged in test mode
+        if (started >= clock_valid_from && !test_mode) begin
           // while the core reset lasts, the clk_ref branch may still be held off
           if (value[1:0] != clock_expect && !(clock_idle_allowed && value[1:0] == 2'b00)) begin
             if (clock_idle_allowed)
@@ -843,7 +852,7 @@ module retime_engine_tb;
   // a settled CLOCK_STATUS that must be judged, with the ring already held
   task automatic check_clock_status();
     int judged;
-    while ($realtime < clock_valid_from) @(posedge clk_cfg);
+    while ($realtime < clock_valid_from) @(posedge cfg_clock);
     judged = clock_reads;
     ring_exchange('{read_frame(CLOCK_STATUS)});
     if (clock_reads == judged) fail("CLOCK_STATUS read could not be judged against a settled clock");
@@ -859,7 +868,7 @@ module retime_engine_tb;
 
   task automatic drive_ring_idle();
     forever begin
-      @(posedge clk_cfg);
+      @(posedge cfg_clock);
       #2.0;
       if (!ring_driving) begin
         ring_in_frame = 1'b0;
@@ -876,7 +885,7 @@ module retime_engine_tb;
       bit earlier_running;
       frame_t frames [$];
 
-      @(posedge clk_cfg);
+      @(posedge cfg_clock);
       #1.0;
       a = 0;
       while (a < attempt_count && attempt_started[a]) a++;
@@ -912,9 +921,9 @@ module retime_engine_tb;
     int a;
     a = 0;
     forever begin
-      while (!(a < attempt_count && (attempt_done[a] || attempt_dropped[a]))) @(posedge clk_cfg);
+      while (!(a < attempt_count && (attempt_done[a] || attempt_dropped[a]))) @(posedge cfg_clock);
       if (attempt_done[a]) begin
-        while ($realtime < attempt_done_time[a] + CAPTURE_LATENCY) @(posedge clk_cfg);
+        while ($realtime < attempt_done_time[a] + CAPTURE_LATENCY) @(posedge cfg_clock);
         ring_transaction('{read_frame(SECTOR_COUNT), read_frame(SAMPLE_COUNT), read_frame(SLIP_COUNT)});
       end
       attempt_checked[a] = 1'b1;
@@ -928,8 +937,8 @@ module retime_engine_tb;
     forever begin
       frame_t frames [$];
       int size;
-      if (ring_traffic == 2) repeat ($urandom_range(1, 3)) @(posedge clk_cfg);
-      else repeat ($urandom_range(40, 160)) @(posedge clk_cfg);
+      if (ring_traffic == 2) repeat ($urandom_range(1, 3)) @(posedge cfg_clock);
+      else repeat ($urandom_range(40, 160)) @(posedge cfg_clock);
       if (ring_busy || ring_waiting > 0 || !cfg_reset_n || run_finished) continue;
       frames = {};
       size = $urandom_range(1, ring_traffic == 2 ? 8 : 3);
@@ -1053,7 +1062,7 @@ module retime_engine_tb;
     attempt_hold[target] = 1'b1;
 
     // read-only and unmapped addresses, and the unused bits of LOOP_GAINS
-    while (!cfg_reset_n || $realtime < cfg_release_time + 6 * CFG_PERIOD) @(posedge clk_cfg);
+    while (!cfg_reset_n || $realtime < cfg_release_time + 6 * CFG_PERIOD) @(posedge cfg_clock);
     ring_acquire();
     frames = {write_frame(SECTOR_COUNT, 16'hbeef), write_frame(SAMPLE_COUNT, 16'h1357),
               write_frame(SLIP_COUNT, 16'h2468), write_frame(CLOCK_STATUS, 16'h0003),
@@ -1063,6 +1072,15 @@ module retime_engine_tb;
     frames = {read_frame(SECTOR_COUNT), read_frame(SAMPLE_COUNT), read_frame(SLIP_COUNT),
               read_frame(CLOCK_STATUS), read_frame(8'h03), read_frame(8'h20), read_frame(8'hff),
               read_frame(LOOP_GAINS)};
+    ring_exchange(frames);
+
+    // writes to the configuration addresses with one upper bit set are ignored
+    frames = {};
+    for (int shift = 2; shift < 8; shift++)
+      for (int i = 0; i < 3; i++) frames.push_back(write_frame(8'(i) | 8'(1 << shift), ~shadow[i]));
+    for (int i = 0; i < 3; i++) frames.push_back(read_frame(8'(i)));
+    for (int shift = 2; shift < 8; shift++)
+      for (int i = 0; i < 3; i++) frames.push_back(read_frame(8'(i) | 8'(1 << shift)));
     ring_exchange(frames);
     ring_release();
 
@@ -1123,6 +1141,24 @@ module retime_engine_tb;
     end
   endtask
 
+  // the select and clk_ch move freely, because the functional branches are blocked in test mode
+  task automatic scan_events();
+    fork
+      forever begin
+        @(posedge scan_clk);
+        #1.0;
+        scan_in = 8'($urandom);
+      end
+    join_none
+    while (!traffic_enabled) bm_step();
+    while (!run_finished) begin
+      #($urandom_range(2000, 6000));
+      rate_select = !rate_select;
+      switches++;
+      channel_running = $urandom_range(0, 3) != 0;
+    end
+  endtask
+
   task automatic run_scenario();
     case (test_name)
       "reset_core": stream_resets(CORE);
@@ -1132,6 +1168,10 @@ module retime_engine_tb;
       "switch": begin
         scenario_done = 1'b1;
         switch_events();
+      end
+      "scan": begin
+        scenario_done = 1'b1;
+        scan_events();
       end
       default: ;
     endcase
@@ -1214,6 +1254,14 @@ module retime_engine_tb;
         case_name = "switch";
         readback_spacing = 2;
         output_stall_percent = 5;
+      end
+      "scan": begin
+        case_name = "scan";
+        test_mode = 1'b1;
+        readback_spacing = 1;
+        input_gap_percent = 10;
+        output_stall_percent = 10;
+        ring_traffic = 1;
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -3,6 +3,8 @@
 module ring_monitor (
   input  logic        clock,
   input  logic        reset_n,
+  // edges after the release in which the node may still be held in reset
+  input  int          release_edges,
   input  logic [7:0]  in_data,
   input  logic        in_frame,
   input  logic [7:0]  out_data,
@@ -45,7 +47,7 @@ module ring_monitor (
     if (!reset_n) begin
       if (edges > SETTLE_EDGES && (out_data !== 8'h00 || out_frame !== 1'b0))
         report($sformatf("ring output is %02h frame %b during the cfg reset", out_data, out_frame));
-      grace = 4;
+      grace = release_edges;
       position = 0;
       frame_read = 1'b0;
     end else if (edges > SETTLE_EDGES) begin

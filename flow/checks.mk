@@ -1,0 +1,33 @@
+SIGNOFF_CONFIG = signoff/retime_engine.toml
+CHECKS = $(BUILD)/checks
+
+.PHONY: ci model_check generated_check mux_check function_check early_check signoff_run
+
+# generated files equal what their generators write now
+generated_check:
+	@mkdir -p $(CHECKS)/cases
+	python3 model/generate_cases.py --output $(CHECKS)/cases > $(CHECKS)/cases.log
+	diff -r -q $(CHECKS)/cases tests/cases --exclude='*.sv'
+	python3 model/emit_coefficient_table.py --output $(CHECKS)/coefficient_table.sv
+	cmp $(CHECKS)/coefficient_table.sv rtl/coefficient_table.sv
+
+model_check:
+	python3 model/check_model.py
+
+mux_check:
+	tests/mux/run.sh
+
+function_check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+early_check: $(BUILD)/global_place/$(DESIGN_NAME).odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+# the CI run stops after global placement
+ci: generated_check model_check mux_check function_check
+	$(MAKE) global_place
+	$(MAKE) check_floorplan CHECKED_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
+	$(MAKE) early_check
+
+signoff_run:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

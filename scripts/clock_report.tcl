@@ -1,0 +1,161 @@
+foreach name {CLOCK_REPORT_DB MODE CORNERS} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL settings: $name is not set, run the report through make"
+    exit 1
+  }
+}
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+read_db $::env(CLOCK_REPORT_DB)
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints $::env(MODE).sdc]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# routed wires are extracted, anything earlier is estimated from placement
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+set insertion_limit 3.5
+set skew_limit 0.6
+set scan_limit 1.2
+set corner [lindex $::env(CORNERS) 0]
+set failures 0
+
+proc item {name passed detail} {
+  puts [format "%s %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# domain of a clock pin, from the root that its tree hangs from
+set roots {u_clock_mux/u_combine core u_bm_clock/u_combine clk_bm u_cfg_clock/u_combine clk_cfg}
+proc domain {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return unclocked
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return source
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::roots [$inst getName]]} {
+      return [dict get $::roots [$inst getName]]
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return source
+    }
+  }
+}
+
+# latest and earliest rising arrival of every register and macro clock pin
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [[[$iterm getInst] getMaster] isBlock]
+  dict lappend sinks [domain $iterm] [list [get_full_name $pin] $late $early $macro]
+}
+
+puts "clock report: $::env(MODE) at $corner on $::env(CLOCK_REPORT_DB)"
+puts [format "%-10s %6s %10s %10s %10s" domain sinks earliest latest skew]
+dict for {name entries} $sinks {
+  set latest [lsort -real -index 1 $entries]
+  set low [lindex $latest 0 1]
+  set high [lindex $latest end 1]
+  puts [format "%-10s %6d %10.3f %10.3f %10.3f" $name [llength $entries] $low $high [expr {$high - $low}]]
+  dict set spread $name [list $low $high [lindex $latest end 0]]
+}
+
+# skew per domain, insertion of the core clock
+foreach name [dict keys $sinks] {
+  if {$name in {source unclocked}} continue
+  lassign [dict get $spread $name] low high
+  item "skew $name" [expr {$high - $low <= $skew_limit}] [format "%.3f ns, limit %.1f" [expr {$high - $low}] $skew_limit]
+}
+set core_clock [dict get {fast_retry clk_ch background_retry clk_ref scan_shift scan_clk} $::env(MODE)]
+if {![dict exists $spread core]} {
+  item "insertion $core_clock" 0 "no register reached through u_clock_mux"
+} else {
+  lassign [dict get $spread core] low high last
+  item "insertion $core_clock" [expr {$high <= $insertion_limit}] [format "%.3f ns at %s, limit %.1f" $high $last $insertion_limit]
+}
+
+# in shift, the first and last register of every chain against the mean
+# arrival of scan_clk, midway between early and late as the port budgets see it
+if {$::env(MODE) eq "scan_shift"} {
+  set sum 0.0
+  set count 0
+  dict for {name entries} $sinks {
+    foreach entry $entries {
+      lassign $entry pin late early macro
+      if {!$macro} {
+        set sum [expr {$sum + ($late + $early) / 2}]
+        incr count
+      }
+    }
+  }
+  set mean [expr {$sum / max($count, 1)}]
+  puts [format "scan_clk mean arrival %.3f ns over %d registers" $mean $count]
+
+  proc arrival {inst} {
+    set pin [sta::find_pin [[$inst findITerm CLK] getName]]
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+  }
+
+  # scan_in reaches its first SCD through input buffers, the last Q reaches
+  # scan_out through its gate and any hold buffers
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set first ""
+    while {$first eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+          set first [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          set next [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+      if {$first eq "" && $next eq ""} {
+        break
+      }
+      set net $next
+    }
+    set driver [[[$block findInst scan_out_gate_$chain] findITerm A] getNet]
+    set last [[$driver getFirstOutput] getInst]
+    while {[$last findITerm Q] eq "NULL"} {
+      set last [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {$first eq ""} {
+      item "chain $chain" 0 "no first register found from scan_in\[$chain\]"
+      continue
+    }
+    set offsets [list [expr {[arrival $first] - $mean}] [expr {[arrival $last] - $mean}]]
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+    item "chain $chain ends" [expr {$worst <= $scan_limit}] \
+      [format "first %+.3f ns, last %+.3f ns from the mean, limit %.1f" {*}$offsets $scan_limit]
+  }
+}
+
+puts "clock report: $failures failed"
+exit [expr {$failures > 0}]
