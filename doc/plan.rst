@@ -280,8 +280,35 @@ area is then A / 0.45 + 1.46 mm2, its width the square root of 1.5 times that
 area, and its height the area over the width, so the outline is 1.5:1 whatever
 A is. The width left in each row beyond its macros goes to its two channels in
 equal parts. At the first synthesis (A = 0.293 mm2 at TAPS = 10) the core is
-about 1,781 x 1,187 um, the north channels about 93 um and the south channels
-about 113 um wide. The check holds every channel to at least 40 um.
+1,787.56 x 1,183.20 um (1.511:1), after the height is rounded down one row to
+keep the north macros' top edges near the 6.9 um grid, with north channels of
+96.6 and 97.3 um and south channels of 116.0 and 116.6 um. The floorplan
+check holds every channel to at least 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Port-0 pins face
+   * - ``u_trajectory[0]``
+     - MY
+     - the band and the first north channel
+   * - ``u_window[1]``
+     - MY
+     - the band and the second north channel
+   * - ``u_window[2]``
+     - R0
+     - the band and the second north channel
+   * - ``u_window[0]``
+     - R180
+     - the band and the first south channel
+   * - ``u_trajectory[1]``
+     - MX
+     - the band and the first south channel
+   * - ``u_trajectory[2]``
+     - R270
+     - the second south channel (data) and the east gap (control)
 
 The plan first stood the three trajectory macros' long sides in the rows
 (north ``u_trajectory[0]``, ``u_trajectory[1]``, ``u_window[2]``), so the north
@@ -289,8 +316,8 @@ row fixed the core width at about 1,900 um. With the real cell area, 45%
 utilization then gave 1.71:1, beyond the 1.6:1 at which the plan called for a
 new arrangement. Turning one trajectory macro and moving one window macro to
 the north row balances the two rows at about 1,590 um, which frees the width.
-The turned macro leaves a gap of about 58 um under ``u_window[2]`` at the east
-end of the band, which carries only routing.
+The turned macro leaves a gap of 53.6 um under ``u_window[2]`` at the east end
+of the band, which carries only routing and is covered by a placement blockage.
 
 The band holds the logic in data-flow order from the west edge: stream FIFOs,
 ports and unpacker beside the west pins, the forward loop, the output stage,

@@ -2,18 +2,20 @@
 export MIN_CLOCK_ROUTING_LAYER = met3
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CLOCK_CLUSTER_SIZE = 20
-export CLOCK_CLUSTER_DIAMETER = 60
+export CLOCK_CLUSTER_SIZE = 40
+export CLOCK_CLUSTER_DIAMETER = 150
 export UNGATED_BUFFER = sky130_fd_sc_hd__buf_16
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_LEAF_MARGIN = 0.3
+export CLOCK_DELAY_FANOUT = 8
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.05
 export SCAN_SDC = $(PROJECT_DIR)/constraints/scan_shift.sdc
 CLOCK_TREE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       MIN_CLOCK_ROUTING_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_CLUSTER_SIZE \
                       CLOCK_CLUSTER_DIAMETER UNGATED_BUFFER CLOCK_DELAY_CELLS CLOCK_BALANCE_TOLERANCE \
-                      SETUP_MARGIN HOLD_MARGIN SCAN_SDC
+                      CLOCK_LEAF_MARGIN CLOCK_DELAY_FANOUT SETUP_MARGIN HOLD_MARGIN SCAN_SDC
 
 .PHONY: clock_tree
 clock_tree: $(BUILD)/cts/$(DESIGN_NAME).odb
@@ -35,3 +37,72 @@ clock_report: $(CLOCK_REPORT_DB)
 	@failed=0; for mode in fast_retry background_retry scan_shift; do \
 	  CLOCK_REPORT_DB=$< MODE=$$mode CORNERS=$(CLOCK_REPORT_CORNER) $(OPENROAD) scripts/clock_report.tcl || failed=1; \
 	done; exit $$failed
+
+# global route
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+GLOBAL_ROUTE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                        MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS REPAIR_MARGIN SETUP_MARGIN \
+                        HOLD_MARGIN DIODE_CELL
+
+.PHONY: global_route
+global_route: $(BUILD)/global_route/$(DESIGN_NAME).odb
+
+$(WORK)/stamps/global_route: FORCE $(BUILD)/cts/$(DESIGN_NAME).odb
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/global_route.tcl \
+	  flow/report.tcl,$(GLOBAL_ROUTE_SETTINGS))
+
+$(BUILD)/global_route/$(DESIGN_NAME).odb: $(WORK)/stamps/global_route
+	$(call stage,global_route)
+
+# detailed route
+# a fixed thread count keeps the router's results repeatable
+export ROUTE_THREADS = 8
+export ANTENNA_ROUNDS = 3
+ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS DIODE_CELL ANTENNA_ROUNDS
+
+.PHONY: route
+route: $(BUILD)/route/$(DESIGN_NAME).odb
+
+$(WORK)/stamps/route: FORCE $(BUILD)/global_route/$(DESIGN_NAME).odb
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
+	$(call stage,detail_route)
+
+# finishing
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+FINISH_SETTINGS = FLOW_SDC FILL_CELLS
+FINAL = $(BUILD)/final/$(DESIGN_NAME)
+GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+.PHONY: final
+final: $(FINAL).gds
+
+$(WORK)/stamps/finish: FORCE $(BUILD)/route/$(DESIGN_NAME).odb
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/finish.tcl flow/report.tcl,$(FINISH_SETTINGS))
+
+$(FINAL).odb: $(WORK)/stamps/finish
+	$(call stage,finish)
+
+# KLayout looks for the LEFs of its technology file relative to the DEF, so
+# the copy is written beside the DEF. Density fill comes out of the DEF as
+# met1.FILL to met5.FILL, which the platform's map leaves out, and sky130
+# takes it on datatype 28 of each metal's mask layer.
+$(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/$(PLATFORM).lyt $(SRAM_LEFS) flow/backend.mk
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(abspath $(SRAM_LEFS)) --reference-dir $(@D)
+	sed "s|layer_map('|layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'|" \
+	  $@.new > $@
+	rm $@.new
+
+# the via count holds the stream to the DEF, because a via whose LEF is not
+# found is dropped with only a warning
+$(FINAL).gds: $(FINAL).odb $(BUILD)/final/klayout.lyt flow/stream_vias.py
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL).def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(WORK)/logs/stream.log
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd def_file=$(FINAL).def -rd gds=$@.new -rd tech_lef=$(TECH_LEF) \
+	  -r flow/stream_vias.py 2>&1 | tee -a $(WORK)/logs/stream.log
+	mv $@.new $@

@@ -35,25 +35,46 @@ dict for {anchor names} $roots {
   }
 }
 
-# ungated branch
-# The registers and macros that the nand3 drives directly move to a buffer
-# beside it, so that the root gates hang from the nand3 alone. The buffer is
-# a plain one because the tree builder skips a net that a clock buffer drives.
+# buffers that placement left between the mux's own cells
+set stray {}
+foreach {name pin} {u_clock_mux/u_combine A u_clock_mux/u_combine B u_clock_mux/u_combine C
+    u_clock_mux/u_ch_inverter A u_clock_mux/u_ref_inverter A u_clock_mux/u_scan_inverter A
+    u_bm_clock/u_combine A u_bm_clock/u_combine B u_cfg_clock/u_combine A u_cfg_clock/u_combine B} {
+  set driver [[[[$block findInst $name] findITerm $pin] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
+    lappend stray [[$driver getInst] getName]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+if {[llength $stray]} {
+  remove_buffers {*}$stray
+}
+
+# ungated branch and macros
+# The registers and the macros that the nand3 drives directly move to two
+# buffers beside it, so that the root gates hang from the nand3 alone and
+# each tree below holds one kind of sink. The buffers are plain ones because
+# the tree builder skips a net that a clock buffer drives.
 set combine [$block findInst u_clock_mux/u_combine]
 set core_net [[$combine findITerm Y] getNet]
-set ungated_loads {}
+set groups {}
 foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match u_*_gate/u_cell [[$iterm getInst] getName]]} {
-    lappend ungated_loads [sta::find_pin [$iterm getName]]
-    set ungated_sample $iterm
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match u_*_gate/u_cell [$inst getName]]} {
+    dict lappend groups [expr {[[$inst getMaster] isBlock] ? "macros" : "ungated"}] $iterm
   }
 }
 lassign [$combine getLocation] x y
-insert_buffer -net [$core_net getName] -load_pins $ungated_loads -buffer_cell $::env(UNGATED_BUFFER) \
-  -buffer_name clock_ungated -net_name clk_ungated -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-set ungated [[[$ungated_sample getNet] getFirstOutput] getInst]
+set splits {}
+dict for {name iterms} $groups {
+  insert_buffer -load_pins [lmap iterm $iterms { sta::find_pin [$iterm getName] }] -buffer_cell $::env(UNGATED_BUFFER) \
+    -buffer_name clock_$name -net_name clk_$name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend splits [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+}
 detailed_placement
-$ungated setPlacementStatus FIRM
+foreach inst $splits {
+  $inst setPlacementStatus FIRM
+}
 
 # trees
 # Each root net is named, so the nets of the raw sources, which only clock
@@ -65,7 +86,7 @@ proc output_net {inst} {
     }
   }
 }
-set branches [list $ungated [$block findInst u_load_gate/u_cell] [$block findInst u_backward_gate/u_cell] \
+set branches [list {*}$splits [$block findInst u_load_gate/u_cell] [$block findInst u_backward_gate/u_cell] \
   [$block findInst u_output_gate/u_cell]]
 set root_nets [lmap inst [concat $branches [$block findInst u_bm_clock/u_combine] [$block findInst u_cfg_clock/u_combine]] {
   [output_net $inst] getName
@@ -73,32 +94,52 @@ set root_nets [lmap inst [concat $branches [$block findInst u_bm_clock/u_combine
 clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
-detailed_placement
 
-# clock pins below a branch root, through the tree's buffers
-proc sinks {inst} {
-  set found {}
+# The clk_cfg registers stand in the channels on both sides of u_window[1],
+# so the middle of their tree lies over the macro, and its buffers move
+# further than the placer's default search reaches.
+detailed_placement -max_displacement {500 400}
+
+# register and macro clock pins below a branch root, by the net that
+# drives them, through the tree's buffers and past its dummy loads
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [[sta::sta_to_db_pin $pin] getName] 1
+}
+proc sink_groups {inst} {
+  set groups {}
   set net [output_net $inst]
   if {$net eq "" || $net eq "NULL"} {
     return {}
   }
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {__(clk)?buf_|__clkdlybuf} [$master getName]]} {
-      lappend found {*}[sinks [$iterm getInst]]
-    } else {
-      lappend found $iterm
+    if {[dict exists $::clock_pins [$iterm getName]]} {
+      lappend sinks $iterm
+    } elseif {[regexp {__(clk)?buf_|__clkdlybuf} [[[$iterm getInst] getMaster] getName]]} {
+      lappend groups {*}[sink_groups [$iterm getInst]]
     }
   }
-  return $found
+  if {[llength $sinks]} {
+    lappend groups $sinks
+  }
+  return $groups
+}
+
+proc arrivals {iterms} {
+  lsort -real [lmap iterm $iterms { get_property [sta::find_pin [$iterm getName]] arrival_max_rise }]
 }
 
 # midpoint of the latest arrivals under a branch, at the slow corner
 proc center {inst} {
-  set arrivals [lmap iterm [sinks $inst] { get_property [sta::find_pin [$iterm getName]] arrival_max_rise }]
-  set arrivals [lsort -real $arrivals]
+  set arrivals [arrivals [concat {*}[sink_groups $inst]]]
   expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}
+}
+
+proc mean {iterms} {
+  set arrivals [arrivals $iterms]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
 # branch balance
@@ -110,8 +151,34 @@ estimate_parasitics -placement
 set target [tcl::mathfunc::max {*}[lmap inst $branches { center $inst }]]
 foreach inst $branches {
   set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-  balance $input $target [list center $inst]
+  balance [list $input] $target [list center $inst]
   puts [format "clock tree: %s branch centred at %.3f ns, target %.3f ns" [$inst getName] [center $inst] $target]
+}
+
+# leaf balance
+# The builder hangs some registers on its upper levels, well before the
+# leaves. A group more than the margin below the latest one gets a delay
+# cell in front of its leaf buffer, or in front of the registers themselves
+# where they share a net with the tree's buffers, which only lifts the
+# early sinks and leaves the insertion as it is.
+set groups [concat {*}[lmap inst $branches { sink_groups $inst }]]
+set latest [tcl::mathfunc::max {*}[lmap group $groups { mean $group }]]
+set margin $::env(CLOCK_LEAF_MARGIN)
+foreach group $groups {
+  set before [mean $group]
+  if {$before >= $latest - $margin} continue
+  set net [[lindex $group 0] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[llength [$net getITerms]] == [llength $group] + 1} {
+    set pins [list [$driver findITerm A]]
+  } elseif {[llength $group] <= $::env(CLOCK_DELAY_FANOUT)} {
+    set pins $group
+  } else {
+    puts [format "clock tree: %d sinks on %s left at %.3f ns" [llength $group] [$net getName] $before]
+    continue
+  }
+  balance $pins [expr {$latest - $margin / 2}] [list mean $group] [expr {$margin / 2}]
+  puts [format "clock tree: %d sinks on %s from %.3f to %.3f ns" [llength $group] [$net getName] $before [mean $group]]
 }
 detailed_placement
 

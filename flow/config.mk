@@ -47,8 +47,6 @@ export ASPECT_RATIO_MAX = 1.6
 export CORE_MARGIN = 10
 export CHANNEL_MIN = 40
 export CHANNEL_WIDE = 60
-# the port-0 control pins lie up to 185 um from the band
-export CHANNEL_MOUTH = 200
 export MACRO_HALO = 10
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14

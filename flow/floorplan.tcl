@@ -96,9 +96,9 @@ for {set rows [expr {int(ceil($::env(CORE_MARGIN) / $row_height))}]} {$rows < 8}
 }
 
 # core area from the utilization of the area beside the macros, and the
-# height for the aspect ratio, taken down by a row or two where that brings
-# the top edge within 1.2 um of the grid; the width then keeps the area, so
-# the outline never falls below its aspect ratio
+# height from the aspect ratio, less a row or two where that brings the top
+# edge within 1.2 um of the grid. The width then restores the area, so the
+# outline never falls below its aspect ratio.
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {$cell_area / $target + $macro_area}]
 set rows [expr {int(floor(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height))}]
@@ -125,7 +125,8 @@ foreach row [list $north $south] {
   set offset [expr {floor(($first + 0.5 * $spare) / $site_width) * $site_width}]
   lappend channels [expr {$offset - $first}] [expr {$spare - $offset + $first}]
 }
-lassign $channels north_west north_east south_west south_east
+set north_west [lindex $channels 0]
+set south_west [lindex $channels 2]
 if {[tcl::mathfunc::min {*}$channels] < $::env(CHANNEL_WIDE)} {
   error [format "channels of %s um, narrower than %s um" [lmap width $channels { format %.2f $width }] $::env(CHANNEL_WIDE)]
 }
@@ -165,34 +166,35 @@ dict for {name inst} $macros {
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# soft blockages keep the placer out of the channels' mouths, where the
-# routes from the macros' port-0 pins turn into the band
-proc mouth_blockage {west east} {
+# soft blockages keep the placer from filling the channels, which would
+# crowd the routes at their mouths
+proc channel_blockage {west east} {
   set left [[dict get $::macros $west] getBBox]
   set right [[dict get $::macros $east] getBBox]
-  set depth [expr {round($::env(CHANNEL_MOUTH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set y_low [expr {max([$left yMin], [$right yMin])}]
   set y_high [expr {min([$left yMax], [$right yMax])}]
-  if {$y_high == [[[ord::get_db_block] getCoreArea] yMax]} {
-    set y_high [expr {min($y_high, $y_low + $depth)}]
-  } else {
-    set y_low [expr {max($y_low, $y_high - $depth)}]
-  }
   set blockage [odb::dbBlockage_create [ord::get_db_block] [$left xMax] $y_low [$right xMin] $y_high]
   $blockage setSoft
 }
-mouth_blockage trajectory0 window1
-mouth_blockage window1 window2
-mouth_blockage window0 trajectory1
-mouth_blockage trajectory1 trajectory2
+channel_blockage trajectory0 window1
+channel_blockage window1 window2
+channel_blockage window0 trajectory1
+channel_blockage trajectory1 trajectory2
+
+# the band's east end, between u_window[2] and the turned macro, faces the
+# port-0 pins of both and is kept for their routes
+set north_box [[dict get $macros window2] getBBox]
+set south_box [[dict get $macros trajectory2] getBBox]
+set blockage [odb::dbBlockage_create $block [$south_box xMin] [$south_box yMax] [$south_box xMax] [$north_box yMin]]
+$blockage setSoft
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL)
 
 # clock mux and root gates packed into the rows above the mouth of the
 # channel that brings the clocks in, so the core tree starts near the middle
-# of the band. They are fixed there because the placer counts every blockage
-# against the area of a fence region, which leaves a small fence beside the
-# channel blockages no room at all.
+# of the band. The cells are fixed rather than fenced, because the placer
+# counts every blockage in the block against a fence's area and finds no
+# room in a small fence beside the channel blockages.
 set clock_roots {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_(clock_mux|load_gate|backward_gate|output_gate)/} [$inst getName]]} {

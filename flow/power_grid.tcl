@@ -20,9 +20,10 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width $width -pitch $pitch -offset [expr {$pitch / 2}]
 add_pdn_stripe -grid core -layer met5 -width $width -pitch $pitch -offset [expr {$pitch / 2}] -extend_to_boundary
 
-# the turned macro has the met4 sides of its supply rings running east to
-# west, parallel to the met5 straps, so a pair of straps is added over the
-# rings' south sides, which lie below the first regular strap
+# the met4 sides of a turned macro's supply rings run east to west, parallel
+# to the met5 straps, so no regular strap lands on them. A strap of each net
+# is added over the rings' south sides, which lie below the first regular
+# strap while the macro stands on the south core edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]

@@ -55,7 +55,7 @@ estimate_parasitics -placement
 set target [mean_arrival u_clock_mux/u_combine]
 foreach root {u_bm_clock u_cfg_clock} {
   set before [mean_arrival $root/u_combine]
-  balance [[$block findInst $root/u_scan_branch] findITerm A] $target [list mean_arrival $root/u_combine]
+  balance [list [[$block findInst $root/u_scan_branch] findITerm A]] $target [list mean_arrival $root/u_combine]
   puts [format "scan balance: %s registers from %.3f to %.3f ns, core %.3f ns" $root $before \
     [mean_arrival $root/u_combine] $target]
 }

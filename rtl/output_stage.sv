@@ -90,7 +90,7 @@ module output_stage #(
   assign input_head = input_entries[input_read_pointer];
 
   // position under evaluation, window holds x(j-HALF) to x(j+HALF)
-  logic signed [5:0]   window_samples [TAPS+1];
+  logic [6*(TAPS+1)-1:0] window_samples;
   logic                current_valid;
   logic [15:0]         current_phase;
   logic                current_last;
@@ -316,13 +316,13 @@ module output_stage #(
   always_ff @(posedge clock) begin
     if (start && !active) begin
       for (int k = 0; k < HALF; k++) begin
-        window_samples[HALF+1+k] <= lead_in[6*k +: 6];
+        window_samples[6*(HALF+1+k) +: 6] <= lead_in[6*k +: 6];
       end
     end else if (input_pop) begin
       for (int k = 0; k < TAPS; k++) begin
-        window_samples[k] <= window_samples[k+1];
+        window_samples[6*k +: 6] <= window_samples[6*(k+1) +: 6];
       end
-      window_samples[TAPS] <= input_head[5:0];
+      window_samples[6*TAPS +: 6] <= input_head[5:0];
     end
   end
 
@@ -373,7 +373,7 @@ module output_stage #(
   always_ff @(posedge clock) begin
     if (emit) begin
       for (int k = 0; k < TAPS; k++) begin
-        interpolator_samples[6*k +: 6] <= emit_extra ? window_samples[k] : window_samples[k+1];
+        interpolator_samples[6*k +: 6] <= emit_extra ? window_samples[6*k +: 6] : window_samples[6*(k+1) +: 6];
       end
       interpolator_phase_set <= current_phase[15:11];
     end

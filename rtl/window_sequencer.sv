@@ -172,7 +172,7 @@ module window_sequencer #(
   logic [2:0]  trajectory_write_slot;
   logic [8:0]  trajectory_write_address;
   logic [31:0] trajectory_write_value;
-  logic [3:0]  trajectory_write_mask;
+  logic        trajectory_write_upper;
 
   // clock gate control
   logic forward_active;
@@ -519,11 +519,11 @@ module window_sequencer #(
       trajectory_write_address <= phase_local[9:1];
       if (phase_local[0]) begin
         trajectory_write_value <= {forward_phase, held_phase};
-        trajectory_write_mask <= 4'b1111;
+        trajectory_write_upper <= 1'b1;
       end else begin
         held_phase <= forward_phase;
         trajectory_write_value <= {16'd0, forward_phase};
-        trajectory_write_mask <= 4'b0011;
+        trajectory_write_upper <= 1'b0;
       end
     end
   end
@@ -596,7 +596,7 @@ module window_sequencer #(
       if (trajectory_write_valid && trajectory_write_slot[s]) begin
         trajectory_select[s] = 1'b1;
         trajectory_write[s] = 1'b1;
-        trajectory_mask[4*s +: 4] = trajectory_write_mask;
+        trajectory_mask[4*s +: 4] = {{2{trajectory_write_upper}}, 2'b11};
         trajectory_address[9*s +: 9] = trajectory_write_address;
         trajectory_write_data[32*s +: 32] = trajectory_write_value;
       end else if (backward_role[s]) begin

@@ -1,4 +1,4 @@
-set settings {PLACED_DB CORE_UTILIZATION ASPECT_RATIO_MIN ASPECT_RATIO_MAX CHANNEL_MIN CHANNEL_MOUTH
+set settings {PLACED_DB CORE_UTILIZATION ASPECT_RATIO_MIN ASPECT_RATIO_MAX CHANNEL_MIN
   MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL}
 foreach name $settings {
   if {![info exists ::env($name)]} {
@@ -108,9 +108,9 @@ dict for {row expected} $rows {
 
 # channels, and the band at the east end between the north row and the
 # turned macro
-set north_east [[[dict get $macros [lindex [dict get $rows north] end-1]] getBBox] yMin]
-set south_east [[[dict get $macros [lindex [dict get $rows south] end-1]] getBBox] yMax]
-lappend gaps band {} [um [expr {$north_east - $south_east}]]
+set north_box [[dict get $macros [lindex [dict get $rows north] end-1]] getBBox]
+set south_box [[dict get $macros [lindex [dict get $rows south] end-1]] getBBox]
+lappend gaps band {} [um [expr {[$north_box yMin] - [$south_box yMax]}]]
 foreach {row pair width} $gaps {
   set label [expr {$row eq "band" ? "band at the east end" : "channel [join $pair { to }]"}]
   item $label [expr {$width >= $::env(CHANNEL_MIN)}] [format "%.2f um, at least %s" $width $::env(CHANNEL_MIN)]
@@ -132,28 +132,29 @@ dict for {name inst} $macros {
   }
   item "keep-out of $name" [expr {$given && $crossed == 0}] "halo [expr {$given ? "set" : "missing"}], $crossed rows inside it"
 }
-set depth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
 foreach {row pair width} $gaps {
   if {$row eq "band"} continue
   set west [[dict get $macros [lindex $pair 0]] getBBox]
   set east [[dict get $macros [lindex $pair 1]] getBBox]
-  set low [expr {max([$west yMin], [$east yMin])}]
-  set high [expr {min([$west yMax], [$east yMax])}]
-  if {$row eq "north"} {
-    set high [expr {min($high, $low + $depth)}]
-  } else {
-    set low [expr {max($low, $high - $depth)}]
-  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     if {[$blockage isSoft] && [$area xMin] <= [$west xMax] && [$area xMax] >= [$east xMin] &&
-        [$area yMin] <= $low && [$area yMax] >= $high} {
+        [$area yMin] <= max([$west yMin], [$east yMin]) && [$area yMax] >= min([$west yMax], [$east yMax])} {
       set covered 1
     }
   }
-  item "soft blockage [join $pair { to }]" $covered [format "over the mouth, %.0f um deep" [um [expr {$high - $low}]]]
+  item "soft blockage [join $pair { to }]" $covered "over the channel"
 }
+set covered 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {[$blockage isSoft] && [$area xMin] <= [$south_box xMin] && [$area xMax] >= [$south_box xMax] &&
+      [$area yMin] <= [$south_box yMax] && [$area yMax] >= [$north_box yMin]} {
+    set covered 1
+  }
+}
+item "soft blockage at the east end" $covered "over the band between the north row and the turned macro"
 
 # pins by edge, the west ones within the band and the others within the
 # western channel of their row
@@ -233,12 +234,12 @@ item "signal pins" [expr {[llength $misplaced] == 0}] \
 item "supply pins" [expr {[dict get $supply west] > 0 && [dict get $supply west] == [dict get $supply east] && [dict get $supply other] == 0}] \
   "met5 pin shapes: [dict get $supply west] at the west edge, [dict get $supply east] at the east edge, [dict get $supply other] elsewhere"
 
-# clock mux and root gates in the band above the channel that brings the
-# clocks in
+# the core tree's root (the mux's combining gate) and its three root gates
+# in the band above the channel that brings the clocks in
 set clock_cells 0
 set astray {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_(clock_mux|load_gate|backward_gate|output_gate)/} [$inst getName]]} continue
+  if {![regexp {^u_clock_mux/u_combine$|^u_(load|backward|output)_gate/u_cell$} [$inst getName]]} continue
   incr clock_cells
   set box [$inst getBBox]
   if {[$box xMin] < [lindex $south_channel 0] || [$box xMax] > [lindex $south_channel 1] ||
@@ -246,8 +247,8 @@ foreach inst [$block getInsts] {
     lappend astray [$inst getName]
   }
 }
-item "clock roots" [expr {$clock_cells > 0 && [llength $astray] == 0}] \
-  "[llength $astray] of $clock_cells cells of the clock mux and root gates lie outside the band above the clock channel [lrange $astray 0 3]"
+item "clock roots" [expr {$clock_cells == 4 && [llength $astray] == 0}] \
+  [string trimright "$clock_cells root cells, [llength $astray] of them outside the band above the clock channel [join $astray]"]
 
 # routing layers
 set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]

@@ -5,6 +5,11 @@ foreach name {CLOCK_REPORT_DB MODE CORNERS} {
   }
 }
 
+if {[llength $::env(CORNERS)] != 1} {
+  puts "FAIL settings: CORNERS must name one corner, not $::env(CORNERS)"
+  exit 1
+}
+
 source [file join [file dirname [info script]] .. flow load.tcl]
 read_db $::env(CLOCK_REPORT_DB)
 set ::clock_tree_built 1
@@ -29,7 +34,6 @@ if {$routed} {
 set insertion_limit 3.5
 set skew_limit 0.6
 set scan_limit 1.2
-set corner [lindex $::env(CORNERS) 0]
 set failures 0
 
 proc item {name passed detail} {
@@ -65,7 +69,8 @@ proc domain {iterm} {
   }
 }
 
-# latest and earliest rising arrival of every register and macro clock pin
+# rising arrival at every register and macro clock pin, midway between
+# early and late as the port budgets count it, so without the derates
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set late [get_property $pin arrival_max_rise]
@@ -73,10 +78,10 @@ foreach pin [all_registers -clock_pins] {
   if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} continue
   set iterm [sta::sta_to_db_pin $pin]
   set macro [[[$iterm getInst] getMaster] isBlock]
-  dict lappend sinks [domain $iterm] [list [get_full_name $pin] $late $early $macro]
+  dict lappend sinks [domain $iterm] [list [get_full_name $pin] [expr {($late + $early) / 2}] $macro]
 }
 
-puts "clock report: $::env(MODE) at $corner on $::env(CLOCK_REPORT_DB)"
+puts "clock report: $::env(MODE) at $::env(CORNERS) on $::env(CLOCK_REPORT_DB)"
 puts [format "%-10s %6s %10s %10s %10s" domain sinks earliest latest skew]
 dict for {name entries} $sinks {
   set latest [lsort -real -index 1 $entries]
@@ -101,15 +106,15 @@ if {![dict exists $spread core]} {
 }
 
 # in shift, the first and last register of every chain against the mean
-# arrival of scan_clk, midway between early and late as the port budgets see it
+# arrival of scan_clk at the registers
 if {$::env(MODE) eq "scan_shift"} {
   set sum 0.0
   set count 0
   dict for {name entries} $sinks {
     foreach entry $entries {
-      lassign $entry pin late early macro
+      lassign $entry pin arrival macro
       if {!$macro} {
-        set sum [expr {$sum + ($late + $early) / 2}]
+        set sum [expr {$sum + $arrival}]
         incr count
       }
     }

@@ -32,3 +32,44 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_select"]
+reason = "the power controller's rate select is asynchronous to both sources"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.ch_enabled", "u_clock_mux.ref_enabled", "u_clock_mux.ch_pass", "u_clock_mux.ref_pass"]
+reason = "the mux's token toggles pass between its sources, and its enables go to the clock status register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_output_fifo.read_gray", "u_output_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.update_toggle", "u_ring_node.status_request", "u_ring_node.status_acknowledge"]
+reason = "configuration update and status handshake toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.entries", "u_output_fifo.entries"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows full"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.nominal_frequency_register", "u_ring_node.loop_gains_register", "u_ring_node.slicer_threshold_register"]
+reason = "the core copies the configuration only after the synchronized update toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_transfer"]
+reason = "the status snapshot holds while the synchronized request is outstanding"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "bm_reset_n", "cfg_reset_n"]
+modes = ["fast_retry", "background_retry"]
+reason = "each domain's asynchronous reset is released through its own reset synchronizer"

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(BUILD_DIR)/global_route/$::env(DESIGN_NAME).odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+
+# a fixed thread count keeps the router's results repeatable
+set_thread_count $::env(ROUTE_THREADS)
+
+set report_dir $::env(BUILD_DIR)/route
+detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
+
+# antennas that the wires broke again, repaired and routed once more
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin 30
+  detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
+  incr rounds
+}
+check_antennas -report_file $report_dir/antennas.rpt
+
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+report_wire_length -summary
+report_design_area
+
+write_db $::env(BUILD_DIR)/route/$::env(DESIGN_NAME).odb

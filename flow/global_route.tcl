@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(BUILD_DIR)/cts/$::env(DESIGN_NAME).odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+set_thread_count $::env(PLACE_THREADS)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# routing resources
+# The lower layers are held back more than the platform's flat 0.2, which
+# at this size leaves the detailed router fewer crowded tiles.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_report_file $::env(BUILD_DIR)/global_route/congestion.rpt -verbose
+
+# repair with global route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_timing.rpt
+
+# antennas, the SRAM inputs included through their gate areas
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
+
+global_connect
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] report.tcl]
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(BUILD_DIR)/global_route/$::env(DESIGN_NAME).odb
