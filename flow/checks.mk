@@ -31,3 +31,10 @@ ci: generated_check model_check mux_check function_check
 
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+# layout picture of a database, for runs/ and the README
+PICTURE_DB ?= $(BUILD)/place/$(DESIGN_NAME).odb
+PICTURE_PNG ?= runs/placed.png
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl

@@ -95,6 +95,17 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CLOCK_ROOT_BUFFER) -b
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
 
+# root gate drivers
+# Each tree's root buffer stands in the middle of its sinks, some 500 um
+# from the gate, so a clock buffer beside each gate drives that wire in
+# place of the gate.
+foreach name {u_load_gate/u_cell u_backward_gate/u_cell u_output_gate/u_cell} {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] x y
+  insert_buffer -net [[output_net $gate] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) -buffer_name clock_drive \
+    -net_name clk_drive -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # The clk_cfg registers stand in the channels on both sides of u_window[1],
 # so the middle of their tree lies over the macro, and its buffers move
 # further than the placer's default search reaches.
@@ -169,7 +180,13 @@ foreach group $groups {
   if {$before >= $latest - $margin} continue
   set net [[lindex $group 0] getNet]
   set driver [[$net getFirstOutput] getInst]
-  if {[llength [$net getITerms]] == [llength $group] + 1} {
+  set branching 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $group && [output_net [$iterm getInst]] ne "NULL"} {
+      set branching 1
+    }
+  }
+  if {!$branching} {
     set pins [list [$driver findITerm A]]
   } elseif {[llength $group] <= $::env(CLOCK_DELAY_FANOUT)} {
     set pins $group

@@ -1,0 +1,50 @@
+Runs
+====
+
+Slack is at the slow corner (ss, 1.60 V, 100 C) in ``fast_retry`` with ideal
+clocks unless the stage is a tree or later. Overflow is the global-route
+estimate with the routing stage's layer adjustments. Area is the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core (um)
+     - Record
+   * - first synthesis, TAPS 6, 8, 10
+     - 63a877d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``synthesis_taps.rst``
+   * - planned rows, TAPS 8
+     - 63a877d
+     - detailed placement
+     - +2.35
+     - 0
+     - not read
+     - not run
+     - not run
+     - 1,901.64 x 1,101.60 (1.726:1)
+     - ``floorplan_rows.rst``
+   * - redesigned rows, TAPS 10
+     - bb7a41b
+     - detailed placement
+     - +2.25
+     - 0
+     - +0.10
+     - 83
+     - not run
+     - 1,787.56 x 1,183.20 (1.511:1)
+     - ``floorplan_rows.rst``

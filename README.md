@@ -15,18 +15,18 @@ yet routed, and the full sign-off has not been run.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise.
+Figures come from commit bb7a41b (`make place` and the CI run of `make ci` on a clean checkout).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, 40,000-sample sector | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | bench workload |
 | Cells, planned size | about 35,000 | 35,815 at TAPS = 10 | synthesis |
-| Setup at ss, 1.60 V, 100 C, placed | WNS no worse than -0.6 ns | PLACED_WNS | placement |
-| Outline | about 1.5:1 | ASPECT | floorplan |
-| Starting utilization | 45% | UTILIZATION | floorplan |
+| Setup at ss, 1.60 V, 100 C, placed, ideal clocks | WNS no worse than -0.6 ns | +2.25 ns, TNS 0 | detailed placement |
+| Outline | about 1.5:1 | 1.511:1, core 1,787.56 x 1,183.20 um | floorplan |
+| Starting utilization | 45% | 44.97% | floorplan |
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns | 6.000 ns shortest (RTL) | mux simulation |
-| Bench coverage | 90% lines and branches | COVERAGE | sign-off function |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTS | sign-off function |
+| Bench coverage | 90% lines and branches | 100% and 100% | sign-off function |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function |
 | Skew per domain, insertion | 0.6 ns, 3.5 ns | not measured yet | |
 | Idle power | at most 15% of full load | not measured yet | |
 | Static IR drop | at most 2% per rail | not measured yet | |
@@ -34,7 +34,21 @@ Figures come from commit FIGURES_COMMIT unless a row says otherwise.
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
+bit-exact reference model and its own checks, the full RTL at TAPS = 10, the
+self-checking testbench (12 runs) with the sign-off's design, bench, coverage
+and mutant checks passing, the clock mux simulation in RTL, constraints for
+the three modes, and the flow through detailed placement on the redesigned
+floorplan, with the CI floorplan check and the early sign-off passing. On the
+placed database the sign-off's size, structure, equivalence, RTL comparison,
+crossing and gate-level simulation checks pass (runs from `make` stages, not
+yet from one `make signoff_run`).
+
+Open: the clock tree, routing, fill and GDS; the whole sign-off in all three
+modes; the skew and insertion, idle power, scan flush and four-state reset
+scripts; the mux simulation on the routed netlist; register-level clock gates
+in synthesis, which the plan calls for and the flow does not yet map; and RTL
+freeze.
 
 ## Using the repository
 
