@@ -89,3 +89,4 @@ clean:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/verify.mk

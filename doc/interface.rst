@@ -206,7 +206,8 @@ An output beat holds eight 8-bit two's-complement samples, sample 0 in
 a sector carries ``out_tlast`` and is padded with zero samples. The number of
 output samples of a sector is given under `Output samples`_. ``out_tvalid``
 is low while the core or the clk_bm domain is in reset. Once ``out_tvalid`` is
-high, the beat holds until it is taken.
+high, the beat holds until it is taken. ``out_tlast`` is low whenever
+``out_tvalid`` is low, and no output is unknown after the resets.
 
 ``done_irq`` rises in the clk_bm cycle after the beat with ``out_tlast`` is
 taken and stays high for exactly three clk_bm cycles. If another such beat is

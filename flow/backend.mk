@@ -39,7 +39,7 @@ clock_report: $(CLOCK_REPORT_DB)
 	done; exit $$failed
 
 # global route
-export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.25 met2 0.2 met3 0.1 met4 0.1
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 GLOBAL_ROUTE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                         MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS REPAIR_MARGIN SETUP_MARGIN \
@@ -101,8 +101,8 @@ $(BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/$(PLATFORM).lyt $(SRAM_LEFS) flow/ba
 # found is dropped with only a warning
 $(FINAL).gds: $(FINAL).odb $(BUILD)/final/klayout.lyt flow/stream_vias.py
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL).def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$(FINAL)_stream.gds -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(WORK)/logs/stream.log
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd def_file=$(FINAL).def -rd gds=$@.new -rd tech_lef=$(TECH_LEF) \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd def_file=$(FINAL).def -rd gds=$(FINAL)_stream.gds -rd tech_lef=$(TECH_LEF) \
 	  -r flow/stream_vias.py 2>&1 | tee -a $(WORK)/logs/stream.log
-	mv $@.new $@
+	mv $(FINAL)_stream.gds $@

@@ -24,9 +24,10 @@ early_check: $(BUILD)/global_place/$(DESIGN_NAME).odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # the CI run stops after global placement
-ci: generated_check model_check mux_check function_check
+ci: generated_check model_check mux_check xcheck function_check
 	$(MAKE) global_place
 	$(MAKE) check_floorplan CHECKED_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
+	$(MAKE) scan_check SCAN_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
 	$(MAKE) early_check
 
 signoff_run:

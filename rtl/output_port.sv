@@ -40,7 +40,7 @@ module output_port (
       closing_beat <= 1'b0;
     end else if (load) begin
       out_tvalid <= closing_pending | fifo_valid;
-      out_tlast <= closing_pending | fifo_data[64];
+      out_tlast <= closing_pending | (fifo_valid & fifo_data[64]);
       closing_beat <= closing_pending;
     end
   end

@@ -26,6 +26,7 @@ module timing_detector (
   logic signed [15:0] previous;
   logic previous_above;
   logic previous_below;
+  logic primed;
 
   // ternary slicer
   assign interpolant = sum_row + carry_row;
@@ -63,17 +64,21 @@ module timing_detector (
 
   // the two terms of e have opposite signs whenever both are nonzero, so |e| < 2^15 and the
   // error is kept in 16 bits. This holds only while the threshold is constant between loads.
+  // the first step after a clear sees the interpolator's stale rows, whose error is
+  // zero anyway, so they are dropped here to keep unknown values out of the loop
   always_ff @(posedge clock) begin
     if (clear) begin
+      primed <= 1'b0;
       previous <= '0;
       previous_above <= 1'b0;
       previous_below <= 1'b0;
       error <= '0;
     end else if (enable) begin
-      previous <= interpolant;
-      previous_above <= above;
-      previous_below <= below;
-      error <= above ? error_above : below ? error_below : error_level;
+      primed <= 1'b1;
+      previous <= primed ? interpolant : '0;
+      previous_above <= primed & above;
+      previous_below <= primed & below;
+      error <= !primed ? '0 : above ? error_above : below ? error_below : error_level;
     end
   end
 
