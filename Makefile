@@ -90,3 +90,4 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 include flow/verify.mk
+include flow/power.mk

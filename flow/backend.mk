@@ -2,8 +2,8 @@
 export MIN_CLOCK_ROUTING_LAYER = met3
 export CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CLOCK_CLUSTER_SIZE = 40
-export CLOCK_CLUSTER_DIAMETER = 150
+export CLOCK_CLUSTER_SIZE = 25
+export CLOCK_CLUSTER_DIAMETER = 80
 export UNGATED_BUFFER = sky130_fd_sc_hd__buf_16
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
@@ -40,10 +40,11 @@ clock_report: $(CLOCK_REPORT_DB)
 
 # global route
 export ROUTING_LAYER_ADJUSTMENTS = met1 0.25 met2 0.2 met3 0.1 met4 0.1
+export CONGESTION_ITERATIONS = 30
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 GLOBAL_ROUTE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                         MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS REPAIR_MARGIN SETUP_MARGIN \
-                        HOLD_MARGIN DIODE_CELL
+                        HOLD_MARGIN CONGESTION_ITERATIONS DIODE_CELL
 
 .PHONY: global_route
 global_route: $(BUILD)/global_route/$(DESIGN_NAME).odb
@@ -106,3 +107,8 @@ $(FINAL).gds: $(FINAL).odb $(BUILD)/final/klayout.lyt flow/stream_vias.py
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd def_file=$(FINAL).def -rd gds=$(FINAL)_stream.gds -rd tech_lef=$(TECH_LEF) \
 	  -r flow/stream_vias.py 2>&1 | tee -a $(WORK)/logs/stream.log
 	mv $(FINAL)_stream.gds $@
+
+.PHONY: clean_backend
+clean_backend:
+	rm -rf $(addprefix $(BUILD)/,cts global_route route final) \
+	  $(addprefix $(WORK)/stamps/,clock_tree global_route route finish)

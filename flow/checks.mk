@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG = signoff/retime_engine.toml
 CHECKS = $(BUILD)/checks
 
-.PHONY: ci model_check generated_check mux_check function_check early_check signoff_run
+.PHONY: ci model_check generated_check mux_check function_check early_check signoff signoff_run picture
 
 # generated files equal what their generators write now
 generated_check:
@@ -29,6 +29,19 @@ ci: generated_check model_check mux_check xcheck function_check
 	$(MAKE) check_floorplan CHECKED_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
 	$(MAKE) scan_check SCAN_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
 	$(MAKE) early_check
+
+# everything from the checkout to GDS, then the sign-off and the own checks;
+# a failing check does not stop the others, and the target fails at the end
+FINAL_DB = $(BUILD)/final/$(DESIGN_NAME).odb
+OWN_CHECKS = mux_check xcheck scan_check clock_report idle_power
+signoff: $(FINAL_DB) $(BUILD)/final/$(DESIGN_NAME).gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) CLOCK_REPORT_DB=$(FINAL_DB) \
+	    POWER_DB=$(FINAL_DB) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 signoff_run:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

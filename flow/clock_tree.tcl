@@ -35,6 +35,37 @@ dict for {anchor names} $roots {
   }
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+# clock port buffers
+# buffer_ports leaves the clock inputs alone, so each gets a clock buffer at
+# its pin. The sources of the core clock get a second one beside the mux,
+# which keeps the slew at the mux's own registers within the clock limit
+# after the long wire from the pin.
+proc pin_location {bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+lassign [[$block findInst u_clock_mux/u_combine] getLocation] x y
+foreach port {clk_ch clk_ref clk_bm clk_cfg} {
+  set bterm [$block findBTerm $port]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+    -buffer_name ${port}_input -net_name ${port}_buffered -location [pin_location $bterm]
+  if {$port in {clk_ch clk_ref}} {
+    set input [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    insert_buffer -net [[output_net $input] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      -buffer_name ${port}_local -net_name ${port}_local -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+detailed_placement
+
 # buffers that placement left between the mux's own cells
 set stray {}
 foreach {name pin} {u_clock_mux/u_combine A u_clock_mux/u_combine B u_clock_mux/u_combine C
@@ -79,13 +110,6 @@ foreach inst $splits {
 # trees
 # Each root net is named, so the nets of the raw sources, which only clock
 # the mux's own registers, get no tree and no balancing against the core.
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
 set branches [list {*}$splits [$block findInst u_load_gate/u_cell] [$block findInst u_backward_gate/u_cell] \
   [$block findInst u_output_gate/u_cell]]
 set root_nets [lmap inst [concat $branches [$block findInst u_bm_clock/u_combine] [$block findInst u_cfg_clock/u_combine]] {
@@ -94,6 +118,19 @@ set root_nets [lmap inst [concat $branches [$block findInst u_bm_clock/u_combine
 clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
+
+# macro clock buffers
+# The builder gives three macros one leaf buffer and drives their clock
+# pins over up to 700 um, past the clock slew limit, so each pin gets a
+# buffer of its own beside it.
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm clk0]
+  if {![[$inst getMaster] isBlock] || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set box [$pin getBBox]
+  insert_buffer -load_pins [list [sta::find_pin [$pin getName]]] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+    -buffer_name clock_macro -net_name clk_macro \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
 
 # root gate drivers
 # Each tree's root buffer stands in the middle of its sinks, some 500 um

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] constraints.tcl]
 
 # a fixed thread count keeps the router's results repeatable
 set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set report_dir $::env(BUILD_DIR)/route
 detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1

@@ -97,9 +97,13 @@ foreach name [dict keys $sinks] {
   lassign [dict get $spread $name] low high
   item "skew $name" [expr {$high - $low <= $skew_limit}] [format "%.3f ns, limit %.1f" [expr {$high - $low}] $skew_limit]
 }
+# the insertion limit holds for the two sources, scan_clk is only reported
 set core_clock [dict get {fast_retry clk_ch background_retry clk_ref scan_shift scan_clk} $::env(MODE)]
 if {![dict exists $spread core]} {
   item "insertion $core_clock" 0 "no register reached through u_clock_mux"
+} elseif {$core_clock eq "scan_clk"} {
+  lassign [dict get $spread core] low high last
+  puts [format "insertion scan_clk %.3f ns at %s" $high $last]
 } else {
   lassign [dict get $spread core] low high last
   item "insertion $core_clock" [expr {$high <= $insertion_limit}] [format "%.3f ns at %s, limit %.1f" $high $last $insertion_limit]

@@ -4,6 +4,7 @@ import re
 import sys
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+BRACE = re.compile(r'[{}]')
 
 
 class Group:
@@ -65,7 +66,7 @@ def cell_blocks(text, wanted):
         depth = 1
         position = match.end()
         while depth:
-            brace = re.compile(r'[{}]').search(text, position)
+            brace = BRACE.search(text, position)
             depth += 1 if brace.group() == '{' else -1
             position = brace.end()
         body = re.sub(r'/\*.*?\*/', ' ', text[match.end():position - 1], flags=re.S)
@@ -173,18 +174,25 @@ def model(cell):
         if preset:
             lines.append(f'  wire {state}_preset = {expression(preset)};')
             events.append(f'posedge {state}_preset')
+        # a reset held from time zero gives no edge, so a power-on event
+        # applies it once
+        if group.kind == 'ff' and (clear or preset):
+            lines.append("  initial cells_power_on = 1'b1;")
+            events.append('posedge cells_power_on')
         if group.kind == 'ff':
-            lines.append(f'  always_ff @({" or ".join(events)})')
+            lines.append(f'  always @({" or ".join(events)})')
+            assign = '<='
             update = f'{state} <= {expression(group.attributes["next_state"])};'
         else:
             lines.append('  always_latch')
+            assign = '='
             update = (f'if ({expression(group.attributes["enable"])}) '
                       f'{state} = {expression(group.attributes["data_in"])};')
         branches = []
         if clear:
-            branches.append(f"if ({state}_clear) {state} <= 1'b0;")
+            branches.append(f"if ({state}_clear) {state} {assign} 1'b0;")
         if preset:
-            branches.append(f"if ({state}_preset) {state} <= 1'b1;")
+            branches.append(f"if ({state}_preset) {state} {assign} 1'b1;")
         branches.append(update)
         lines.append('    ' + '\n    else '.join(branches))
 
@@ -224,6 +232,7 @@ def main():
 
     print('/* verilator lint_off */')
     print('/* verilator tracing_off */')
+    print("bit cells_power_on = 1'b0;")
     for name in sorted(cells):
         print(model(cells[name]))
 

@@ -13,7 +13,9 @@ module retime_power_tb;
   localparam real IDLE_SETTLE = 2000.0;
   localparam real IDLE_LENGTH = 100000.0;
   localparam real RUN_LIMIT = 2.0e6;
-  real START_DELAY = 1000.0;
+
+  // the mux hands the core to clk_ch within six source cycles of the release
+  localparam real START_DELAY = 1000.0;
 
   import "DPI-C" function void activity_window(input string file_name);
 
@@ -68,6 +70,7 @@ module retime_power_tb;
   );
 
   // clocks
+  // the offsets keep the edges of the four clocks apart
   always #(CHANNEL_PERIOD / 2.0) clk_ch = ~clk_ch;
   initial begin
     #3.1;
@@ -173,7 +176,6 @@ module retime_power_tb;
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("cases=%s", case_directory));
     void'($value$plusargs("window=%s", window));
-    void'($value$plusargs("start=%f", START_DELAY));
     void'($value$plusargs("saif=%s", saif_file));
     idle_in_flight = $test$plusargs("idle_in_flight");
     if (window != "full" && window != "idle") fail({"unknown window ", window});
