@@ -72,7 +72,8 @@ covers it. A run that is named but not yet built is marked as planned.
      - high
      - The clk_bm and clk_cfg roots have the same test branch, and their trees
        are balanced to the core tree's insertion in shift.
-     - Sign-off in ``scan_shift`` and the scan shift simulation (planned).
+     - Scan flush through all eight chains (``tests/scan``). Sign-off in
+       ``scan_shift`` on the routed layout (planned).
    * - R7
      - After a core reset, discarding input up to the next ``in_tlast``
        dropped a whole good sector when the interrupted sector's
@@ -114,14 +115,15 @@ covers it. A run that is named but not yet built is marked as planned.
      - medium
      - The branches are combined by clock inverters and a nand3. The budget is
        0.3 ns input wire, 0.6 ns mux, 0.5 ns root gate and 2.1 ns tree.
-     - Skew and insertion script on the tree and routed databases (planned).
+     - Skew and insertion script ``scripts/clock_report.tcl`` on the tree and
+       routed databases.
    * - R12
      - The stage budget left out the 0.6 ns skew, so a stage has 9.3 ns, and
        cycle 3 of the loop is the most exposed.
      - medium
      - Every stage is sized to 9.3 ns of logic and wire, cycle 3 first.
-     - Placed timing at the slow corner, within 5% of the period, with the
-       loop's paths listed in the run record.
+     - Placed timing at the slow corner: +2.48 ns with scan flops, OCV and
+       uncertainty (``runs/floorplan_rows.rst``).
    * - R13
      - Seeded with the negated forward frequency, the backward loop's phases
        diverge by twice the offset per position near the window's end, where

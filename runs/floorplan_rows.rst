@@ -64,3 +64,37 @@ The remaining overflow sits in the band above the data pins of
 two sides, so the grid adds a VSS and a VDD met5 strap over its south side;
 its north side is not strapped, because a regular VDD strap overlaps the VSS
 side there. The grid's connectivity check passes. IR drop was not run.
+
+Loop paths
+----------
+
+The forward loop's register-to-register paths on the placed database of
+commit 0c110c1 (fast_retry, slow corner, ideal clocks, parasitics estimated
+from placement, scan flops in, 0.36 ns uncertainty and 5% derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop cycle
+     - Worst endpoint
+     - Arrival (ns)
+     - Slack (ns)
+   * - 1 and 2, phase and samples to the interpolator's rows
+     - ``u_forward_loop/u_interpolator/levels[4].adders[0].c[11]``
+     - 7.88
+     - +2.83
+   * - 3, rows to the timing error
+     - ``u_forward_loop/u_detector/error[15]``
+     - 7.12
+     - +4.02
+   * - 4, error to the phase
+     - ``u_forward_loop/u_accumulator/phase[15]``
+     - 6.91
+     - +3.57
+   * - 4, error to the frequency register
+     - ``u_forward_loop/u_filter/frequency[19]``
+     - 5.76
+     - +4.94
+
+The design's worst slack on that database is +2.48 ns, so every loop stage
+fits the 9.3 ns budget with room, cycle 1 being the longest.

@@ -48,3 +48,13 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - not run
      - 1,787.56 x 1,183.20 (1.511:1)
      - ``floorplan_rows.rst``
+   * - reset and detector fixes, TAPS 10
+     - 0c110c1
+     - detailed placement
+     - +2.48
+     - 0
+     - not read
+     - 12 (global route, first try)
+     - not run
+     - 1,789.86 x 1,183.20 (1.513:1)
+     - ``floorplan_rows.rst``
