@@ -14,7 +14,7 @@ detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log
 # antennas that the wires broke again, repaired and routed once more
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin 30
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
   incr rounds
 }

@@ -7,8 +7,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # routing resources
-# The lower layers are held back more than the platform's flat 0.2, which
-# at this size leaves the detailed router fewer crowded tiles.
+# met1 and met2 keep more of their tracks than the 0.45 and 0.35 that served
+# other flat blocks with six SRAMs, which here left overflow that half an
+# hour of rerouting did not clear.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
@@ -23,6 +24,16 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 pin_access
 global_route -congestion_report_file $::env(BUILD_DIR)/global_route/congestion.rpt \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose
+
+# antennas, the SRAM inputs included through their gate areas
+# Five rounds at a 30% margin put over 3,000 diodes into the band, more than
+# the placer could legalize beside the stream FIFOs, so two rounds at 10%
+# are run here and the detailed route repairs what remains. The diodes push
+# cells in the crowded west of the band by up to 190 um, so the repairs
+# below come after them.
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) \
+  -allow_congestion
+check_placement
 
 # repair with global route parasitics
 estimate_parasitics -global_routing
@@ -40,9 +51,6 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_timing.rpt
 
-# antennas, the SRAM inputs included through their gate areas
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30 -allow_congestion
-check_placement
 check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
 
 global_connect

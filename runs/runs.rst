@@ -58,3 +58,13 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - not run
      - 1,789.86 x 1,183.20 (1.513:1)
      - ``floorplan_rows.rst``
+   * - idle power, placed and tree databases
+     - 63bfe0c
+     - clock tree
+     - +2.02 (tree, earlier placement)
+     - 0
+     - +0.06
+     -
+     -
+     -
+     - ``idle_power.rst``

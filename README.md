@@ -15,20 +15,20 @@ yet routed, and the full sign-off has not been run.
 
 ## Targets and results
 
-Figures come from commit bb7a41b (`make place` and the CI run of `make ci` on a clean checkout).
+Figures come from commit 0c110c1 unless a row names another run (`make place`, the CI run of `make ci` on a clean checkout, and the records in `runs/`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, 40,000-sample sector | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | bench workload |
 | Cells, planned size | about 35,000 | 35,815 at TAPS = 10 | synthesis |
-| Setup at ss, 1.60 V, 100 C, placed, ideal clocks | WNS no worse than -0.6 ns | +2.25 ns, TNS 0 | detailed placement |
-| Outline | about 1.5:1 | 1.511:1, core 1,787.56 x 1,183.20 um | floorplan |
-| Starting utilization | 45% | 44.97% | floorplan |
+| Setup at ss, 1.60 V, 100 C, placed, ideal clocks | WNS no worse than -0.6 ns | +2.48 ns, TNS 0 | detailed placement |
+| Outline | about 1.5:1 | 1.513:1, core 1,789.86 x 1,183.20 um | floorplan |
+| Starting utilization | 45% | 44.98% | floorplan |
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns | 6.000 ns shortest (RTL) | mux simulation |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off function |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function |
-| Skew per domain, insertion | 0.6 ns, 3.5 ns | not measured yet | |
-| Idle power | at most 15% of full load | not measured yet | |
+| Skew per domain, insertion | 0.6 ns, 3.5 ns | not measured on a routed layout yet | |
+| Idle power, estimate | at most 15% of full load | 20.8% placed, 40.9% with the tree (misses) | idle power |
 | Static IR drop | at most 2% per rail | not measured yet | |
 | Sign-off in three modes | SIGNOFF PASS | not run yet | |
 
@@ -37,18 +37,20 @@ Figures come from commit bb7a41b (`make place` and the CI run of `make ci` on a 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 bit-exact reference model and its own checks, the full RTL at TAPS = 10, the
 self-checking testbench (12 runs) with the sign-off's design, bench, coverage
-and mutant checks passing, the clock mux simulation in RTL, constraints for
-the three modes, and the flow through detailed placement on the redesigned
-floorplan, with the CI floorplan check and the early sign-off passing. On the
-placed database the sign-off's size, structure, equivalence, RTL comparison,
-crossing and gate-level simulation checks pass (runs from `make` stages, not
-yet from one `make signoff_run`).
+and mutant checks passing, the clock mux simulation in RTL, the four-state
+reset check, constraints for the three modes, and the flow through detailed
+placement on the redesigned floorplan, with eight scan chains stitched and
+flushed, the CI floorplan check and the early sign-off passing. On the placed
+database the sign-off's size, structure, equivalence, RTL comparison, crossing
+and gate-level simulation checks pass (each run from a `make` stage and
+`signoff run --only`, not yet from one `make signoff`).
 
-Open: the clock tree, routing, fill and GDS; the whole sign-off in all three
-modes; the skew and insertion, idle power, scan flush and four-state reset
-scripts; the mux simulation on the routed netlist; register-level clock gates
-in synthesis, which the plan calls for and the flow does not yet map; and RTL
-freeze.
+Open: routing, fill and GDS; the whole sign-off in all three modes; skew and
+insertion on the routed layout; the mux simulation on the routed netlist; the
+idle-power target, which misses (`signoff/pending`) until synthesis maps the
+register-level clock gates that the plan calls for; and RTL freeze, which is
+not declared, because that work and the first full sign-off may still call
+for RTL changes.
 
 ## Using the repository
 
