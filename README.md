@@ -23,7 +23,7 @@ Figures come from commit 0c110c1 unless a row names another run (`make place`, t
 | Cells, planned size | about 35,000 | 35,815 at TAPS = 10 | synthesis |
 | Setup at ss, 1.60 V, 100 C, placed, ideal clocks | WNS no worse than -0.6 ns | +2.48 ns, TNS 0 | detailed placement |
 | Outline | about 1.5:1 | 1.513:1, core 1,789.86 x 1,183.20 um | floorplan |
-| Starting utilization | 45% | 44.98% | floorplan |
+| Starting utilization | 45% | 44.99% | floorplan |
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns | 6.000 ns shortest (RTL) | mux simulation |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off function |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function |
