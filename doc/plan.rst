@@ -389,4 +389,28 @@ no lockup latch is needed: six on the core clock, one on clk_bm and one on
 clk_cfg, all shifting on ``scan_clk`` through the test branches. No chain ends
 on a synchronizer's first stage, and the clock mux's flip-flops, which run on
 the raw sources, are left out. The scan ports stand in the RTL with
-``scan_out`` tied low, and scan is inserted after the floorplan.
+``scan_out`` tied low, and scan is inserted after the floorplan: every flop
+outside the mux is replaced by its scan twin, and the chains are stitched by
+location after global placement. Each chain ends at its ``scan_out`` through
+an and gate with ``test_mode``, so the port stays low in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock root
+     - Flops each
+   * - 0 to 4
+     - ``u_clock_mux``
+     - 769
+   * - 5
+     - ``u_clock_mux``
+     - 768
+   * - 6
+     - ``u_bm_clock``
+     - 632
+   * - 7
+     - ``u_cfg_clock``
+     - 144
+
+The lengths are those of the placed database of commit 0c110c1.

@@ -41,12 +41,9 @@ clock_report: $(CLOCK_REPORT_DB)
 # global route
 export ROUTING_LAYER_ADJUSTMENTS = met1 0.25 met2 0.2 met3 0.1 met4 0.1
 export CONGESTION_ITERATIONS = 30
-export DIODE_CELL = sky130_fd_sc_hd__diode_2
-export ANTENNA_ITERATIONS = 2
-export ANTENNA_MARGIN = 10
 GLOBAL_ROUTE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                         MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS REPAIR_MARGIN SETUP_MARGIN \
-                        HOLD_MARGIN CONGESTION_ITERATIONS DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
+                        HOLD_MARGIN CONGESTION_ITERATIONS
 
 .PHONY: global_route
 global_route: $(BUILD)/global_route/$(DESIGN_NAME).odb
@@ -61,8 +58,10 @@ $(BUILD)/global_route/$(DESIGN_NAME).odb: $(WORK)/stamps/global_route
 # detailed route
 # a fixed thread count keeps the router's results repeatable
 export ROUTE_THREADS = 8
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_ROUNDS = 3
-ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS DIODE_CELL ANTENNA_ROUNDS
+export ANTENNA_MARGIN = 10
+ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN
 
 .PHONY: route
 route: $(BUILD)/route/$(DESIGN_NAME).odb

@@ -25,21 +25,13 @@ pin_access
 global_route -congestion_report_file $::env(BUILD_DIR)/global_route/congestion.rpt \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose
 
-# antennas, the SRAM inputs included through their gate areas
-# Five rounds at a 30% margin put over 3,000 diodes into the band, more than
-# the placer could legalize beside the stream FIFOs, so two rounds at 10%
-# are run here and the detailed route repairs what remains. The diodes push
-# cells in the crowded west of the band by up to 190 um, so the repairs
-# below come after them.
-repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) \
-  -allow_congestion
-check_placement
-
 # repair with global route parasitics
+# Buffers on wires that cross a macro land over it and move further than
+# the placer's default search reaches.
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {500 400}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_design.rpt
 
@@ -47,10 +39,15 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {500 400}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_timing.rpt
 
+# antennas, counted only
+# Diodes inserted here crowded the west of the band beside the stream pins,
+# and the incremental routing after them overflowed there in some 1,900
+# routing cells, with two-pin nets of 0.5 pF. The detailed route
+# repairs the antennas against its own wires instead.
 check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
 
 global_connect
