@@ -68,3 +68,13 @@ estimate with the routing stage's layer adjustments. Area is the core.
      -
      -
      - ``idle_power.rst``
+   * - tree and global route
+     - 42e44f3
+     - global route
+     - +0.13
+     - 0
+     - +0.09
+     - 16
+     - not run
+     - 1,789.86 x 1,183.20 (1.513:1)
+     - ``clock_tree_route.rst``
