@@ -9,9 +9,9 @@ sky130hd with six OpenRAM macros, and it carries scan.
 
 ![placed layout](runs/placed.png)
 
-The layout picture is the placed database of the run named under it in
-`runs/runs.rst`. The design is **not signed off**: the layout is placed, not
-yet routed, and the full sign-off has not been run.
+The picture is the placed database of commit bb7a41b (`make picture`). The
+design is **not signed off**: the layout is placed, its clock tree built and
+globally routed, but not yet finished, and the full sign-off has not been run.
 
 ## Targets and results
 
@@ -27,7 +27,9 @@ Figures come from commit 0c110c1 unless a row names another run (`make place`, t
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns | 6.000 ns shortest (RTL) | mux simulation |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off function |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function |
-| Skew per domain, insertion | 0.6 ns, 3.5 ns | not measured on a routed layout yet | |
+| Skew per domain, estimate | at most 0.6 ns | 0.318 ns core, 0.054 ns clk_bm, 0.016 ns clk_cfg | clock tree |
+| Insertion through the mux, estimate | at most 3.5 ns at both rates | 4.01 ns (clk_ch), 3.99 ns (clk_ref), misses | clock tree |
+| Setup and hold at global route | not negative | +0.13 ns, +0.09 ns, overflow 16 | global route |
 | Idle power, estimate | at most 15% of full load | 20.8% placed, 40.9% with the tree (misses) | idle power |
 | Static IR drop | at most 2% per rail | not measured yet | |
 | Sign-off in three modes | SIGNOFF PASS | not run yet | |
