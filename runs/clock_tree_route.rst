@@ -43,3 +43,12 @@ Setup (+0.13 ns) and hold (+0.09 ns) are met at global route with propagated
 clocks. The first antenna repair failed to legalize its diodes in the dense
 west end of the band (DPL-0036), and the repair that placed them still leaves
 262 nets over the ratio before detailed routing.
+
+Detailed routing was started on that global route with eight threads. Its
+first pass ended with 54,567 violations, and the first optimization pass was
+still running (69,667 at half way) when the session's runs were stopped, so
+no routed database, fill or GDS exists yet. The violation count after the
+first pass is high for the 16 overflows of the global route, which points at
+pin access in the dense west end of the band and at the repaired antenna
+diodes there. The next run starts from the global-route database and reads
+the router's violation map before changing anything.

@@ -78,3 +78,13 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - not run
      - 1,789.86 x 1,183.20 (1.513:1)
      - ``clock_tree_route.rst``
+   * - detailed route, first passes
+     - 42e44f3
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 54,567 after the first pass
+     - 1,789.86 x 1,183.20 (1.513:1)
+     - ``clock_tree_route.rst``
