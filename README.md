@@ -47,12 +47,14 @@ database the sign-off's size, structure, equivalence, RTL comparison, crossing
 and gate-level simulation checks pass (each run from a `make` stage and
 `signoff run --only`, not yet from one `make signoff`).
 
-Open: routing, fill and GDS; the whole sign-off in all three modes; skew and
-insertion on the routed layout; the mux simulation on the routed netlist; the
-idle-power target, which misses (`signoff/pending`) until synthesis maps the
-register-level clock gates that the plan calls for; and RTL freeze, which is
-not declared, because that work and the first full sign-off may still call
-for RTL changes.
+Open: detailed routing (its first passes left 54,567 violations and were
+stopped), fill and GDS; the whole sign-off in all three modes; the clock
+insertion, which misses the 3.5 ns budget by 0.5 ns on the tree database; the
+mux simulation on the routed netlist; the idle-power target, which misses
+until synthesis maps the register-level clock gates that the plan calls for;
+and RTL freeze, which is not declared, because that work and the first full
+sign-off may still call for RTL changes. Each miss of the project's own checks
+stands in `signoff/pending` with its figure.
 
 ## Using the repository
 
