@@ -123,7 +123,8 @@ covers it. A run that is named but not yet built is marked as planned.
      - medium
      - Every stage is sized to 9.3 ns of logic and wire, cycle 3 first.
      - Placed timing at the slow corner: +2.48 ns with scan flops, OCV and
-       uncertainty (``runs/floorplan_rows.rst``).
+       uncertainty (run record Floorplan: planned macro rows against the real
+       cell area, section Loop paths).
    * - R13
      - Seeded with the negated forward frequency, the backward loop's phases
        diverge by twice the offset per position near the window's end, where

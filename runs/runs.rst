@@ -27,7 +27,7 @@ estimate with the routing stage's layer adjustments. Area is the core.
      -
      -
      -
-     - ``synthesis_taps.rst``
+     - First synthesis and the choice of TAPS
    * - planned rows, TAPS 8
      - 63a877d
      - detailed placement
@@ -37,7 +37,7 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - not run
      - not run
      - 1,901.64 x 1,101.60 (1.726:1)
-     - ``floorplan_rows.rst``
+     - Floorplan: planned macro rows against the real cell area
    * - redesigned rows, TAPS 10
      - bb7a41b
      - detailed placement
@@ -47,7 +47,7 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - 83
      - not run
      - 1,787.56 x 1,183.20 (1.511:1)
-     - ``floorplan_rows.rst``
+     - Floorplan: planned macro rows against the real cell area
    * - reset and detector fixes, TAPS 10
      - 0c110c1
      - detailed placement
@@ -57,7 +57,7 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - 12 (global route, first try)
      - not run
      - 1,789.86 x 1,183.20 (1.513:1)
-     - ``floorplan_rows.rst``
+     - Floorplan: planned macro rows against the real cell area
    * - idle power, placed and tree databases
      - 63bfe0c
      - clock tree
@@ -67,7 +67,7 @@ estimate with the routing stage's layer adjustments. Area is the core.
      -
      -
      -
-     - ``idle_power.rst``
+     - Idle power against full load
    * - tree and global route
      - 42e44f3
      - global route
@@ -77,7 +77,7 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - 16
      - not run
      - 1,789.86 x 1,183.20 (1.513:1)
-     - ``clock_tree_route.rst``
+     - Clock tree and global route
    * - detailed route, first passes
      - 42e44f3
      - detailed route, stopped
@@ -87,4 +87,4 @@ estimate with the routing stage's layer adjustments. Area is the core.
      -
      - 54,567 after the first pass
      - 1,789.86 x 1,183.20 (1.513:1)
-     - ``clock_tree_route.rst``
+     - Clock tree and global route

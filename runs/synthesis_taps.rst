@@ -30,7 +30,8 @@ TAPS is set to 10, the count nearest the planned 35,000. The cells are smaller
 than the plan's 12 um2 estimate (8.2 um2 on average at TAPS = 10), so the
 synthesized area is 0.29 mm2 against the 0.43 mm2 that a 1.5:1 outline with the
 planned macro rows needed. That finding led to the redesigned macro
-arrangement (the floorplan run record).
+arrangement (run record Floorplan: planned macro rows against the real cell
+area).
 
 An earlier flat synthesis with the coefficient table as a separate module gave
 39,501 cells at TAPS = 8, because the constant coefficients could not be
