@@ -17,7 +17,7 @@ model_check:
 mux_check:
 	tests/mux/run.sh
 
-function_check:
+function_check: platform
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early_check: $(BUILD)/global_place/$(DESIGN_NAME).odb
@@ -33,12 +33,12 @@ ci: generated_check model_check mux_check xcheck function_check
 # everything from the checkout to GDS, then the sign-off and the own checks;
 # a failing check does not stop the others, and the target fails at the end
 FINAL_DB = $(BUILD)/final/$(DESIGN_NAME).odb
-OWN_CHECKS = mux_check xcheck scan_check clock_report idle_power
+OWN_CHECKS = mux_check mux_netlist_check xcheck scan_check clock_report idle_power
 signoff: $(FINAL_DB) $(BUILD)/final/$(DESIGN_NAME).gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) CLOCK_REPORT_DB=$(FINAL_DB) \
+	  $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) CLOCK_REPORT_DB=$(FINAL_DB) MUX_DB=$(FINAL_DB) \
 	    POWER_DB=$(FINAL_DB) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

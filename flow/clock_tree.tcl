@@ -115,6 +115,18 @@ set branches [list {*}$splits [$block findInst u_load_gate/u_cell] [$block findI
 set root_nets [lmap inst [concat $branches [$block findInst u_bm_clock/u_combine] [$block findInst u_cfg_clock/u_combine]] {
   [output_net $inst] getName
 }]
+# the register clock gates' nets, which the builder leaves alone unless
+# named, renamed because it reads no escaped name
+set register_gates 0
+foreach inst [$block getInsts] {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match u_*_gate/u_cell [$inst getName]]} {
+    set net [output_net $inst]
+    $net rename clk_gated_$register_gates
+    lappend root_nets [$net getName]
+    incr register_gates
+  }
+}
+puts "clock tree: [llength $root_nets] root nets, $register_gates of them behind register clock gates"
 clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
@@ -163,10 +175,10 @@ proc sink_groups {inst} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[dict exists $::clock_pins [$iterm getName]]} {
-      lappend sinks $iterm
-    } elseif {[regexp {__(clk)?buf_|__clkdlybuf} [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {__(clk)?buf_|__clkdlybuf|__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
       lappend groups {*}[sink_groups [$iterm getInst]]
+    } elseif {[dict exists $::clock_pins [$iterm getName]]} {
+      lappend sinks $iterm
     }
   }
   if {[llength $sinks]} {
@@ -208,31 +220,37 @@ foreach inst $branches {
 # leaves. A group more than the margin below the latest one gets a delay
 # cell in front of its leaf buffer, or in front of the registers themselves
 # where they share a net with the tree's buffers, which only lifts the
-# early sinks and leaves the insertion as it is.
-set groups [concat {*}[lmap inst $branches { sink_groups $inst }]]
-set latest [tcl::mathfunc::max {*}[lmap group $groups { mean $group }]]
-set margin $::env(CLOCK_LEAF_MARGIN)
-foreach group $groups {
-  set before [mean $group]
-  if {$before >= $latest - $margin} continue
-  set net [[lindex $group 0] getNet]
-  set driver [[$net getFirstOutput] getInst]
-  set branching 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && $iterm ni $group && [output_net [$iterm getInst]] ne "NULL"} {
-      set branching 1
+# early sinks and leaves the insertion as it is. Each domain is balanced on
+# its own, because registers behind clock gates come late in the clk_bm and
+# clk_cfg trees too.
+set domains [list $branches [list [$block findInst u_bm_clock/u_combine]] [list [$block findInst u_cfg_clock/u_combine]]]
+foreach roots $domains {
+  set groups [concat {*}[lmap inst $roots { sink_groups $inst }]]
+  set latest [tcl::mathfunc::max {*}[lmap group $groups { mean $group }]]
+  set margin $::env(CLOCK_LEAF_MARGIN)
+  foreach group $groups {
+    set before [mean $group]
+    if {$before >= $latest - $margin} continue
+    set net [[lindex $group 0] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set branching 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $group && [output_net [$iterm getInst]] ne "NULL"} {
+        set branching 1
+      }
     }
+    if {!$branching} {
+      set input [$driver findITerm A]
+      set pins [list [expr {$input ne "NULL" ? $input : [$driver findITerm CLK]}]]
+    } elseif {[llength $group] <= $::env(CLOCK_DELAY_FANOUT)} {
+      set pins $group
+    } else {
+      puts [format "clock tree: %d sinks on %s left at %.3f ns" [llength $group] [$net getName] $before]
+      continue
+    }
+    balance $pins [expr {$latest - $margin / 2}] [list mean $group] [expr {$margin / 2}]
+    puts [format "clock tree: %d sinks on %s from %.3f to %.3f ns" [llength $group] [$net getName] $before [mean $group]]
   }
-  if {!$branching} {
-    set pins [list [$driver findITerm A]]
-  } elseif {[llength $group] <= $::env(CLOCK_DELAY_FANOUT)} {
-    set pins $group
-  } else {
-    puts [format "clock tree: %d sinks on %s left at %.3f ns" [llength $group] [$net getName] $before]
-    continue
-  }
-  balance $pins [expr {$latest - $margin / 2}] [list mean $group] [expr {$margin / 2}]
-  puts [format "clock tree: %d sinks on %s from %.3f to %.3f ns" [llength $group] [$net getName] $before [mean $group]]
 }
 detailed_placement
 

@@ -37,17 +37,24 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12000
+# register clock gates: the plan's FIFO entries, splice buffer and register
+# shadows, and every other set of registers with a shared enable
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__dlclkp_4
+export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
 export PLACE_SITE = unithd
 export CORE_UTILIZATION = 45
 export CORE_ASPECT_RATIO = 1.5
-export ASPECT_RATIO_MIN = 1.5
+# about 1.5:1; below 1.5 where the east column's macros set the height
+export ASPECT_RATIO_MIN = 1.45
 export ASPECT_RATIO_MAX = 1.6
 export CORE_MARGIN = 10
 export CHANNEL_MIN = 40
 export CHANNEL_WIDE = 60
 export MACRO_HALO = 10
+export CHANNEL_MOUTH = 30
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14
 export PIN_LAYER_HORIZONTAL = met3

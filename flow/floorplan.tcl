@@ -97,13 +97,24 @@ for {set rows [expr {int(ceil($::env(CORE_MARGIN) / $row_height))}]} {$rows < 8}
 
 # core area from the utilization of the area beside the macros, and the
 # height from the aspect ratio, less a row or two where that brings the top
-# edge within 1.2 um of the grid. The width then restores the area, so the
-# outline never falls below its aspect ratio.
+# edge within 1.2 um of the grid. The width then restores the area.
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {$cell_area / $target + $macro_area}]
 set rows [expr {int(floor(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height))}]
+set candidates [list $rows [expr {$rows - 1}] [expr {$rows - 2}]]
+
+# The core is at least as tall as its tallest macros of the two rows and a
+# band of CHANNEL_MIN between them, which the turned macro under u_window[2]
+# sets. With less cell area the outline then falls below its aspect ratio.
+set stack [expr {[tcl::mathfunc::max {*}[lmap {name orient} $north { height_of $name }]] +
+                 [tcl::mathfunc::max {*}[lmap {name orient} $south { height_of $name }]]}]
+set least [expr {int(ceil(($stack + $::env(CHANNEL_MIN)) / $row_height))}]
+if {$rows < $least} {
+  set rows $least
+  set candidates [list $rows [expr {$rows + 1}] [expr {$rows + 2}]]
+}
 set core_rows $rows
-foreach candidate [list $rows [expr {$rows - 1}] [expr {$rows - 2}]] {
+foreach candidate $candidates {
   if {[off_grid [expr {$core_y + $candidate * $row_height}]] <= 1.2} {
     set core_rows $candidate
     break
@@ -166,20 +177,28 @@ dict for {name inst} $macros {
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# soft blockages keep the placer from filling the channels, which would
-# crowd the routes at their mouths
-proc channel_blockage {west east} {
+# The channels take logic, as the plan has the loops reach across them,
+# but soft blockages keep each channel's mouth, the part nearest the band,
+# free for the routes between the channel and the band.
+proc mouth_blockage {west east side} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set depth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
   set left [[dict get $::macros $west] getBBox]
   set right [[dict get $::macros $east] getBBox]
-  set y_low [expr {max([$left yMin], [$right yMin])}]
-  set y_high [expr {min([$left yMax], [$right yMax])}]
+  if {$side eq "north"} {
+    set y_low [expr {min([$left yMin], [$right yMin])}]
+    set y_high [expr {max([$left yMin], [$right yMin]) + $depth}]
+  } else {
+    set y_low [expr {min([$left yMax], [$right yMax]) - $depth}]
+    set y_high [expr {max([$left yMax], [$right yMax])}]
+  }
   set blockage [odb::dbBlockage_create [ord::get_db_block] [$left xMax] $y_low [$right xMin] $y_high]
   $blockage setSoft
 }
-channel_blockage trajectory0 window1
-channel_blockage window1 window2
-channel_blockage window0 trajectory1
-channel_blockage trajectory1 trajectory2
+mouth_blockage trajectory0 window1 north
+mouth_blockage window1 window2 north
+mouth_blockage window0 trajectory1 south
+mouth_blockage trajectory1 trajectory2 south
 
 # the band's east end, between u_window[2] and the turned macro, faces the
 # port-0 pins of both and is kept for their routes

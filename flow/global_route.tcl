@@ -6,10 +6,19 @@ set_thread_count $::env(PLACE_THREADS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The tree builder gives its nets a double-spacing rule. With a tree below
+# each of some 150 register clock gates the router spent over an hour
+# dropping those rules one net at a time to clear congestion, so every
+# clock net is routed with the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # routing resources
-# met1 and met2 keep more of their tracks than the 0.45 and 0.35 that served
-# other flat blocks with six SRAMs, which here left overflow that half an
-# hour of rerouting did not clear.
+# Less of met1 and met2 goes to the global route than their raw tracks, so
+# the guides leave room for pin access in the band's rows.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
@@ -43,11 +52,11 @@ detailed_placement -max_displacement {500 400}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_timing.rpt
 
-# antennas, counted only
-# Diodes inserted here crowded the west of the band beside the stream pins,
-# and the incremental routing after them overflowed there in some 1,900
-# routing cells, with two-pin nets of 0.5 pF. The detailed route
-# repairs the antennas against its own wires instead.
+# antennas
+# The ratio margin leaves room for the detailed router's wires, which
+# differ from the global route's.
+repair_antennas $::env(DIODE_CELL) -iterations $::env(GLOBAL_ANTENNA_ROUNDS) \
+  -ratio_margin $::env(GLOBAL_ANTENNA_MARGIN)
 check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
 
 global_connect

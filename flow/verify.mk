@@ -1,4 +1,4 @@
-.PHONY: xcheck scan_check
+.PHONY: xcheck scan_check mux_netlist_check
 
 # four-state reset check of the rtl, three release orders
 xcheck:
@@ -8,3 +8,8 @@ xcheck:
 SCAN_DB ?= $(BUILD)/place/$(DESIGN_NAME).odb
 scan_check: $(SCAN_DB)
 	tests/scan/run.sh $<
+
+# clock mux simulation on the flat netlist of a placed or routed database
+MUX_DB ?= $(BUILD)/route/$(DESIGN_NAME).odb
+mux_netlist_check: $(MUX_DB)
+	tests/mux/run.sh --database $<

@@ -132,19 +132,38 @@ dict for {name inst} $macros {
   }
   item "keep-out of $name" [expr {$given && $crossed == 0}] "halo [expr {$given ? "set" : "missing"}], $crossed rows inside it"
 }
+# each channel's mouth under a soft blockage, and the rest of the channel
+# open to the placer
+set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
 foreach {row pair width} $gaps {
   if {$row eq "band"} continue
   set west [[dict get $macros [lindex $pair 0]] getBBox]
   set east [[dict get $macros [lindex $pair 1]] getBBox]
+  if {$row eq "north"} {
+    set edge [expr {max([$west yMin], [$east yMin])}]
+    set mouth_low $edge
+    set mouth_high [expr {$edge + $mouth}]
+    set far [expr {min([$west yMax], [$east yMax])}]
+  } else {
+    set edge [expr {min([$west yMax], [$east yMax])}]
+    set mouth_low [expr {$edge - $mouth}]
+    set mouth_high $edge
+    set far [expr {max([$west yMin], [$east yMin])}]
+  }
   set covered 0
+  set open 1
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
-    if {[$blockage isSoft] && [$area xMin] <= [$west xMax] && [$area xMax] >= [$east xMin] &&
-        [$area yMin] <= max([$west yMin], [$east yMin]) && [$area yMax] >= min([$west yMax], [$east yMax])} {
+    if {![$blockage isSoft] || [$area xMin] > [$west xMax] || [$area xMax] < [$east xMin]} continue
+    if {[$area yMin] <= $mouth_low && [$area yMax] >= $mouth_high} {
       set covered 1
     }
+    if {[$area yMin] <= ($mouth_high + $far) / 2 && [$area yMax] >= ($mouth_low + $far) / 2} {
+      set open 0
+    }
   }
-  item "soft blockage [join $pair { to }]" $covered "over the channel"
+  item "soft blockage [join $pair { to }]" $covered "over the channel's mouth"
+  item "open channel [join $pair { to }]" $open "the channel beyond its mouth takes logic"
 }
 set covered 0
 foreach blockage [$block getBlockages] {

@@ -7,13 +7,20 @@ synth = "build/synth/retime_engine.v"
 odb = "build/final/retime_engine.odb"
 gds = "build/final/retime_engine.gds"
 
+# the flow's copies of the LEFs give each SRAM input an antenna gate area
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_window*/u_macro/*", "u_trajectory*/u_macro/*"]
+reason = "the SRAM Liberty limits every input to a 0.04 ns transition, which no driver meets at the slow corner over the wire to the pin, so the SDC's limit holds there"
 
 [[mode]]
 name = "fast_retry"

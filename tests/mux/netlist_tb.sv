@@ -1,0 +1,672 @@
+`timescale 1ns/1ps
+
+module netlist_tb;
+
+  localparam real CH_PERIOD = 12.0;
+  localparam real REF_PERIOD = 20.0;
+  localparam real BM_PERIOD = 15.0;
+  localparam real CFG_PERIOD = 50.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real MIN_PULSE = 5.5;
+  localparam real REVERSAL_HOLD = 3 * REF_PERIOD;
+  localparam int SWITCHES_EACH_WAY = 100;
+  localparam int RESET_PULSES = 6;
+  localparam int TEST_MODE_CYCLES = 2000;
+  localparam int MAX_REPORTS = 10;
+
+  // the enables are flop outputs, which move one unit delay after the edge
+  localparam real ENABLE_SAMPLE = 1.5;
+
+  // after a core reset the first window must load and run backward before
+  // any output, so three windows at clk_ref bound every wait for a beat
+  localparam real STREAM_GAP = 3 * 1024 * REF_PERIOD;
+
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_SECTORS = 64;
+  localparam int MAX_ATTEMPTS = 1024;
+
+  // ports
+  logic        clk_ch = 1'b0;
+  logic        clk_ref = 1'b0;
+  logic        rate_select = 1'b1;
+  logic        core_reset_n = 1'b0;
+  logic        clk_bm = 1'b0;
+  logic        bm_reset_n = 1'b0;
+  logic [63:0] in_tdata = '0;
+  logic        in_tvalid = 1'b0;
+  logic        in_tlast = 1'b0;
+  wire         in_tready;
+  wire  [63:0] out_tdata;
+  wire         out_tvalid;
+  wire         out_tlast;
+  logic        out_tready = 1'b0;
+  wire         done_irq;
+  logic        clk_cfg = 1'b0;
+  logic        cfg_reset_n = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_frame = 1'b0;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_frame;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_enable = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  retime_engine dut (
+    .clk_ch         (clk_ch),
+    .clk_ref        (clk_ref),
+    .rate_select    (rate_select),
+    .core_reset_n   (core_reset_n),
+    .clk_bm         (clk_bm),
+    .bm_reset_n     (bm_reset_n),
+    .in_tdata       (in_tdata),
+    .in_tvalid      (in_tvalid),
+    .in_tlast       (in_tlast),
+    .in_tready      (in_tready),
+    .out_tdata      (out_tdata),
+    .out_tvalid     (out_tvalid),
+    .out_tlast      (out_tlast),
+    .out_tready     (out_tready),
+    .done_irq       (done_irq),
+    .clk_cfg        (clk_cfg),
+    .cfg_reset_n    (cfg_reset_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_enable    (scan_enable),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // mux nets in the netlist
+  wire clk_core;
+  wire ch_enabled;
+  wire ref_enabled;
+
+  `include "probes.svh"
+
+  integer seed = 1;
+  integer first_seed;
+  logic started = 1'b0;
+  real ch_phase;
+  real ref_phase;
+  real scan_phase;
+  real bm_phase;
+  real cfg_phase;
+  string mode = "switch";
+  string case_directory = "tests/cases";
+  string case_name = "lengths";
+  logic in_reset = 1'b1;
+  logic streaming = 1'b0;
+  logic ch_running = 1'b1;
+
+  function automatic real uniform(input real low, input real high);
+    uniform = low + (high - low) * ($unsigned($random(seed)) % 1000000) / 1000000.0;
+  endfunction
+
+  // sources, clk_ch stops low while ch_running is clear
+  initial begin
+    wait (started);
+    #(ch_phase);
+    forever begin
+      #(CH_PERIOD / 2);
+      if (ch_running || clk_ch) begin
+        clk_ch = ~clk_ch;
+      end
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(ref_phase);
+    forever begin
+      #(REF_PERIOD / 2) clk_ref = ~clk_ref;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(scan_phase);
+    forever begin
+      #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(bm_phase);
+    forever begin
+      #(BM_PERIOD / 2) clk_bm = ~clk_bm;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #(cfg_phase);
+    forever begin
+      #(CFG_PERIOD / 2) clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // source edge times
+  realtime ch_rise = -1.0;
+  realtime ref_rise = -1.0;
+  realtime scan_rise = -1.0;
+  realtime core_rise = -1.0;
+
+  always @(posedge clk_ch) ch_rise = $realtime;
+  always @(posedge clk_ref) ref_rise = $realtime;
+  always @(posedge scan_clk) scan_rise = $realtime;
+  always @(posedge clk_core) core_rise = $realtime;
+
+  int errors = 0;
+
+  function automatic string clock_name(input logic is_ref);
+    if (is_ref) begin
+      clock_name = "clk_ref";
+    end else begin
+      clock_name = "clk_ch";
+    end
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_REPORTS) begin
+      $display("error at %0.3f ns: %s", $realtime, message);
+    end
+  endtask
+
+  // pulse widths
+  realtime core_change = -1.0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  int core_cycles = 0;
+
+  always @(clk_core) begin
+    if (clk_core === 1'b1 || clk_core === 1'b0) begin
+      if (core_change >= 0.0) begin
+        if (clk_core === 1'b0) begin
+          if ($realtime - core_change < shortest_high) shortest_high = $realtime - core_change;
+          if ($realtime - core_change < MIN_PULSE) begin
+            fail($sformatf("high pulse of %0.3f ns on clk_core", $realtime - core_change));
+          end
+        end else begin
+          core_cycles++;
+          if ($realtime - core_change < shortest_low) shortest_low = $realtime - core_change;
+          if ($realtime - core_change < MIN_PULSE) begin
+            fail($sformatf("low pulse of %0.3f ns on clk_core", $realtime - core_change));
+          end
+        end
+      end
+      core_change = $realtime;
+    end
+  end
+
+  // deadlines after a settled select, counting the deselected clock as the old one
+  realtime settle_time = 1.0e9;
+  logic    expected_ref = 1'b1;
+  int      windows_checked = 0;
+  logic    window_counted = 1'b0;
+
+  function automatic realtime enable_deadline();
+    enable_deadline = settle_time + 3 * CH_PERIOD + 3 * REF_PERIOD + 0.1;
+  endfunction
+
+  function automatic realtime edge_deadline();
+    if (expected_ref) begin
+      edge_deadline = settle_time + 3 * CH_PERIOD + 4 * REF_PERIOD + 0.1;
+    end else begin
+      edge_deadline = settle_time + 3 * REF_PERIOD + 4 * CH_PERIOD + 0.1;
+    end
+  endfunction
+
+  task automatic settle();
+    settle_time = $realtime;
+    expected_ref = rate_select;
+    window_counted = 1'b0;
+  endtask
+
+  // source of every core edge
+  localparam int NONE = 0;
+  localparam int CH = 1;
+  localparam int REF = 2;
+  localparam int SCAN = 3;
+  int source = NONE;
+  int running = NONE;
+  int ch_to_ref_seen = 0;
+  int ref_to_ch_seen = 0;
+  realtime longest_switch = 0.0;
+  realtime longest_enable = 0.0;
+
+  always @(posedge ch_enabled or posedge ref_enabled) begin
+    if (mode == "switch" && !in_reset && ref_enabled === expected_ref && $realtime - settle_time > longest_enable) begin
+      longest_enable = $realtime - settle_time;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    #0.001;
+    if (ref_rise == core_rise && (expected_ref || ch_rise != core_rise)) begin
+      source = REF;
+    end else if (ch_rise == core_rise) begin
+      source = CH;
+    end else if (scan_rise == core_rise) begin
+      source = SCAN;
+    end else begin
+      source = NONE;
+    end
+    if (mode == "switch") begin
+      if (source == SCAN || source == NONE) begin
+        fail("core edge from neither functional source");
+      end
+      if (running == CH && source == REF) ch_to_ref_seen++;
+      if (running == REF && source == CH) ref_to_ch_seen++;
+      if (running != source && source == (expected_ref ? REF : CH) && core_rise - settle_time > longest_switch) begin
+        longest_switch = core_rise - settle_time;
+      end
+      running = source;
+      if (!in_reset && core_rise > enable_deadline() && source != (expected_ref ? REF : CH)) begin
+        fail($sformatf("core edge from %s %0.1f ns after the select settled on %s",
+                       clock_name(source == REF), core_rise - settle_time, clock_name(expected_ref)));
+      end
+    end
+  end
+
+  // enables settled, every edge of the selected source reaches the core
+  task automatic check_enables(input realtime rise);
+    if (!in_reset && rise > enable_deadline()) begin
+      if (ch_enabled !== !expected_ref || ref_enabled !== expected_ref) begin
+        fail($sformatf("enables ch %b ref %b %0.1f ns after the select settled on %s",
+                       ch_enabled, ref_enabled, rise - settle_time, clock_name(expected_ref)));
+      end
+    end
+  endtask
+
+  task automatic check_edge(input realtime rise);
+    if (!in_reset && rise > edge_deadline()) begin
+      if (core_rise != rise) begin
+        fail($sformatf("%s edge missing on clk_core %0.1f ns after the select settled",
+                       clock_name(expected_ref), rise - settle_time));
+      end
+      if (!window_counted) begin
+        windows_checked++;
+        window_counted = 1'b1;
+      end
+    end
+  endtask
+
+  always @(posedge clk_ch) begin
+    #(ENABLE_SAMPLE);
+    if (mode == "switch") begin
+      check_enables(ch_rise);
+      if (!expected_ref) check_edge(ch_rise);
+    end
+  end
+
+  always @(posedge clk_ref) begin
+    #(ENABLE_SAMPLE);
+    if (mode == "switch") begin
+      check_enables(ref_rise);
+      if (expected_ref) check_edge(ref_rise);
+    end
+  end
+
+  // test mode, clk_core follows scan_clk
+  int scan_edges_compared = 0;
+
+  always @(scan_clk or clk_core) begin
+    #0.001;
+    if (mode == "test" && $realtime > 1.0) begin
+      if (clk_core !== scan_clk) begin
+        fail($sformatf("clk_core %b with scan_clk %b in test mode", clk_core, scan_clk));
+      end
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (mode == "test") scan_edges_compared++;
+  end
+
+  // stream case
+  logic [64:0]  input_beats [MAX_BEATS];
+  logic [64:0]  output_beats [MAX_BEATS];
+  logic [111:0] sector_lines [MAX_SECTORS];
+  int sector_total = 0;
+  int sector_input_first [MAX_SECTORS];
+  int sector_input_beats [MAX_SECTORS];
+  int sector_output_first [MAX_SECTORS];
+  int sector_output_beats [MAX_SECTORS];
+
+  task automatic load_case();
+    string prefix;
+    int input_position;
+    int output_position;
+
+    prefix = {case_directory, "/", case_name};
+    foreach (sector_lines[i]) sector_lines[i] = '1;
+    $readmemh({prefix, "_sectors.hex"}, sector_lines);
+    $readmemh({prefix, "_input.hex"}, input_beats);
+    $readmemh({prefix, "_output.hex"}, output_beats);
+
+    // registers stay at their reset values, so only such sectors are sent
+    input_position = 0;
+    output_position = 0;
+    while (sector_total < MAX_SECTORS && sector_lines[sector_total] !== '1) begin
+      if (sector_lines[sector_total][79:32] !== 48'h0000_0032_0500) begin
+        fail($sformatf("sector %0d of case %s needs registers away from their reset values", sector_total, case_name));
+      end
+      sector_input_beats[sector_total] = int'(sector_lines[sector_total][111:96]);
+      sector_output_beats[sector_total] = int'(sector_lines[sector_total][95:80]);
+      sector_input_first[sector_total] = input_position;
+      sector_output_first[sector_total] = output_position;
+      input_position += sector_input_beats[sector_total];
+      output_position += sector_output_beats[sector_total];
+      sector_total++;
+    end
+    if (sector_total == 0) begin
+      fail({"no sectors in ", prefix, "_sectors.hex"});
+    end
+    $display("case %s: %0d sectors, %0d input beats, %0d output beats", case_name, sector_total, input_position, output_position);
+  endtask
+
+  // stream bookkeeping
+  bit attempt_started [MAX_ATTEMPTS];
+  bit attempt_done [MAX_ATTEMPTS];
+  bit attempt_dropped [MAX_ATTEMPTS];
+  int driver_attempt = 0;
+  int driver_beat = 0;
+  bit beat_accepted = 1'b0;
+  int output_attempt = 0;
+  int output_beat = 0;
+  int beats_checked = 0;
+  int sectors_matched = 0;
+  int attempts_dropped = 0;
+  realtime stream_progress = 0.0;
+  realtime longest_gap = 0.0;
+
+  function automatic int attempt_sector(input int attempt);
+    attempt_sector = attempt % sector_total;
+  endfunction
+
+  function automatic void drop_in_flight();
+    for (int a = 0; a < MAX_ATTEMPTS; a++) begin
+      if (attempt_started[a] && !attempt_done[a] && !attempt_dropped[a]) begin
+        attempt_dropped[a] = 1'b1;
+        attempts_dropped++;
+      end
+    end
+  endfunction
+
+  task automatic note_input_beat();
+    if (driver_attempt >= MAX_ATTEMPTS) begin
+      fail("too many sector attempts");
+    end else begin
+      attempt_started[driver_attempt] = 1'b1;
+      beat_accepted = 1'b1;
+    end
+  endtask
+
+  task automatic check_output_beat();
+    int s;
+    logic [64:0] expected;
+    logic [64:0] got;
+
+    while (attempt_dropped[output_attempt]) begin
+      output_attempt++;
+      output_beat = 0;
+    end
+    got = {out_tlast, out_tdata};
+    if (!attempt_started[output_attempt]) begin
+      fail($sformatf("output beat %017h taken with no sector in flight", got));
+    end else begin
+      s = attempt_sector(output_attempt);
+      expected = output_beats[sector_output_first[s] + output_beat];
+      if (got !== expected) begin
+        fail($sformatf("sector %0d (attempt %0d) output beat %0d of %0d: expected %017h, got %017h",
+                       s, output_attempt, output_beat, sector_output_beats[s], expected, got));
+      end
+      beats_checked++;
+      output_beat++;
+      if (out_tlast) begin
+        attempt_done[output_attempt] = 1'b1;
+        sectors_matched++;
+        output_attempt++;
+        output_beat = 0;
+      end
+    end
+  endtask
+
+  // a core reset with a sector open at the output is followed by one closing beat
+  realtime core_assert_time = -1.0;
+  realtime bm_edge_time = 0.0;
+  logic core_event;
+  logic output_open = 1'b0;
+  logic closing = 1'b0;
+  int closing_beats = 0;
+
+  always @(negedge core_reset_n) core_assert_time = $realtime;
+
+  always @(posedge clk_bm) begin
+    core_event = core_assert_time > bm_edge_time;
+    bm_edge_time = $realtime;
+    if (streaming) begin
+      if (!core_reset_n && (in_tready !== 1'b0 || out_tvalid !== 1'b0)) begin
+        fail($sformatf("in_tready %b and out_tvalid %b in the core reset", in_tready, out_tvalid));
+      end
+      if (in_tvalid && in_tready && core_reset_n) note_input_beat();
+      if (out_tvalid && out_tready && core_reset_n) begin
+        if (closing) begin
+          if ({out_tlast, out_tdata} !== {1'b1, 64'h0}) begin
+            fail($sformatf("closing beat after the core reset is %017h", {out_tlast, out_tdata}));
+          end
+          closing = 1'b0;
+          output_open = 1'b0;
+          closing_beats++;
+        end else begin
+          output_open = !out_tlast;
+          check_output_beat();
+        end
+        stream_progress = $realtime;
+      end
+      if (core_event && output_open) closing = 1'b1;
+
+      if (!core_reset_n) stream_progress = $realtime;
+      if ($realtime - stream_progress > longest_gap) longest_gap = $realtime - stream_progress;
+      if ($realtime - stream_progress > STREAM_GAP) begin
+        fail($sformatf("no output beat for %0.1f ns", $realtime - stream_progress));
+        stream_progress = $realtime;
+      end
+    end
+  end
+
+  task automatic bm_step();
+    @(posedge clk_bm);
+    #1.0;
+  endtask
+
+  // the sectors of the case go in again and again without a gap
+  task automatic drive_input();
+    int s;
+    logic [64:0] beat;
+    forever begin
+      s = attempt_sector(driver_attempt);
+      driver_beat = 0;
+      while (driver_beat < sector_input_beats[s]) begin
+        beat = input_beats[sector_input_first[s] + driver_beat];
+        in_tdata = beat[63:0];
+        in_tlast = beat[64];
+        in_tvalid = 1'b1;
+        bm_step();
+        if (beat_accepted) begin
+          beat_accepted = 1'b0;
+          driver_beat++;
+        end
+      end
+      driver_attempt++;
+    end
+  endtask
+
+  // stimulus
+  int ch_to_ref = 0;
+  int ref_to_ch = 0;
+  int reversals = 0;
+  int resets = 0;
+  int choice;
+
+  // a core reset starts away from the clk_bm edges and the drive times just after them
+  task automatic pulse_reset(input real width);
+    if (streaming) begin
+      @(posedge clk_bm);
+      #(uniform(2.0, 10.0));
+    end
+    in_reset = 1'b1;
+    core_reset_n = 1'b0;
+    drop_in_flight();
+    #(width);
+    core_reset_n = 1'b1;
+    in_reset = 1'b0;
+    settle();
+    resets++;
+  endtask
+
+  task automatic switch_run();
+    rate_select = $random(seed);
+    #(uniform(50.0, 150.0));
+    bm_reset_n = 1'b1;
+    cfg_reset_n = 1'b1;
+    core_reset_n = 1'b1;
+    in_reset = 1'b0;
+    settle();
+    load_case();
+    if (sector_total > 0) begin
+      out_tready = 1'b1;
+      streaming = 1'b1;
+      fork
+        drive_input();
+      join_none
+    end
+    while (ch_to_ref < SWITCHES_EACH_WAY || ref_to_ch < SWITCHES_EACH_WAY) begin
+      #(uniform(150.0, 4600.0));
+      choice = $unsigned($random(seed)) % 100;
+      if (choice < 30) begin
+        rate_select = ~rate_select;
+        settle();
+        #(REVERSAL_HOLD);
+        rate_select = ~rate_select;
+        settle();
+        reversals++;
+      end else if (choice < 33 && resets < RESET_PULSES) begin
+        pulse_reset(uniform(5.0, 200.0));
+      end else begin
+        rate_select = ~rate_select;
+        settle();
+        if (rate_select) begin
+          ch_to_ref++;
+        end else begin
+          ref_to_ch++;
+        end
+      end
+    end
+    #(uniform(300.0, 600.0));
+
+    // clk_ch stops on clk_ref, with a reset while it is stopped
+    if (!rate_select) begin
+      rate_select = 1'b1;
+      settle();
+      ch_to_ref++;
+    end
+    #(uniform(300.0, 600.0));
+    ch_running = 1'b0;
+    #(uniform(200.0, 400.0));
+    pulse_reset(uniform(5.0, 200.0));
+    #(uniform(300.0, 600.0));
+    ch_running = 1'b1;
+    #(uniform(100.0, 200.0));
+    rate_select = 1'b0;
+    settle();
+    ref_to_ch++;
+    #(uniform(300.0, 600.0));
+    streaming = 1'b0;
+  endtask
+
+  task automatic test_run();
+    test_mode = 1'b1;
+    #(uniform(50.0, 150.0));
+    core_reset_n = 1'b1;
+    bm_reset_n = 1'b1;
+    cfg_reset_n = 1'b1;
+    while (scan_edges_compared < TEST_MODE_CYCLES) begin
+      #(uniform(200.0, 3000.0));
+      choice = $unsigned($random(seed)) % 10;
+      if (choice < 2) begin
+        core_reset_n = 1'b0;
+        #(uniform(5.0, 200.0));
+        core_reset_n = 1'b1;
+        resets++;
+      end else if (choice < 4) begin
+        scan_enable = ~scan_enable;
+      end else begin
+        rate_select = ~rate_select;
+        if (rate_select) begin
+          ch_to_ref++;
+        end else begin
+          ref_to_ch++;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    first_seed = seed;
+    void'($value$plusargs("mode=%s", mode));
+    void'($value$plusargs("cases=%s", case_directory));
+    void'($value$plusargs("case=%s", case_name));
+    ch_phase = uniform(0.0, CH_PERIOD);
+    ref_phase = uniform(0.0, REF_PERIOD);
+    scan_phase = uniform(0.0, SCAN_PERIOD);
+    bm_phase = uniform(0.0, BM_PERIOD);
+    cfg_phase = uniform(0.0, CFG_PERIOD);
+    started = 1'b1;
+    $display("mode %s, seed %0d, phases clk_ch %0.3f ns, clk_ref %0.3f ns, scan_clk %0.3f ns",
+             mode, first_seed, ch_phase, ref_phase, scan_phase);
+    if (mode == "switch") begin
+      switch_run();
+      $display("switchovers requested: %0d clk_ch to clk_ref, %0d clk_ref to clk_ch", ch_to_ref, ref_to_ch);
+      $display("switchovers seen on clk_core: %0d clk_ch to clk_ref, %0d clk_ref to clk_ch", ch_to_ref_seen, ref_to_ch_seen);
+      $display("reversals after %0.1f ns: %0d, resets: %0d, settled windows checked: %0d", REVERSAL_HOLD, reversals, resets, windows_checked);
+      $display("longest switch from a settled select: %0.3f ns to the new enable, %0.3f ns to the first core edge",
+               longest_enable, longest_switch);
+      $display("core cycles: %0d, shortest high pulse %0.3f ns, shortest low pulse %0.3f ns", core_cycles, shortest_high, shortest_low);
+      $display("stream: %0d sectors sent, %0d matched, %0d dropped by resets, %0d output beats checked, %0d closing beats, longest wait for a beat %0.1f ns",
+               driver_attempt, sectors_matched, attempts_dropped, beats_checked, closing_beats, longest_gap);
+      if (ch_to_ref_seen < SWITCHES_EACH_WAY || ref_to_ch_seen < SWITCHES_EACH_WAY) begin
+        fail("fewer switchovers seen on clk_core than requested");
+      end
+      if (sectors_matched == 0) begin
+        fail("no sector came out whole");
+      end
+    end else if (mode == "test") begin
+      test_run();
+      $display("test mode: %0d scan_clk cycles compared, select changes %0d, resets %0d", scan_edges_compared, ch_to_ref + ref_to_ch, resets);
+      if (scan_edges_compared < TEST_MODE_CYCLES) begin
+        fail("too few scan_clk cycles compared");
+      end
+    end else begin
+      fail($sformatf("unknown mode %s", mode));
+    end
+    $display("errors: %0d", errors);
+    if (errors == 0) begin
+      $display("MUX PASS");
+      $finish;
+    end else begin
+      $display("MUX FAIL");
+      $fatal(1, "clock mux check failed");
+    end
+  end
+
+endmodule
