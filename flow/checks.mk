@@ -3,11 +3,12 @@ CHECKS = $(BUILD)/checks
 
 .PHONY: ci model_check generated_check mux_check function_check early_check signoff signoff_run picture
 
-# generated files equal what their generators write now
+# generated files equal what their generators write now; the hand-written
+# broken inputs (.sv and .tcl) stand beside them and are left out
 generated_check:
 	@mkdir -p $(CHECKS)/cases
 	python3 model/generate_cases.py --output $(CHECKS)/cases > $(CHECKS)/cases.log
-	diff -r -q $(CHECKS)/cases tests/cases --exclude='*.sv'
+	diff -r -q $(CHECKS)/cases tests/cases --exclude='*.sv' --exclude='*.tcl'
 	python3 model/emit_coefficient_table.py --output $(CHECKS)/coefficient_table.sv
 	cmp $(CHECKS)/coefficient_table.sv rtl/coefficient_table.sv
 
@@ -39,7 +40,7 @@ signoff: $(FINAL_DB) $(BUILD)/final/$(DESIGN_NAME).gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) CLOCK_REPORT_DB=$(FINAL_DB) MUX_DB=$(FINAL_DB) \
-	    POWER_DB=$(FINAL_DB) || failed="$$failed $$check"; \
+	    POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD)/final/$(DESIGN_NAME).spef || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

@@ -200,6 +200,32 @@ mouth_blockage window1 window2 north
 mouth_blockage window0 trajectory1 south
 mouth_blockage trajectory1 trajectory2 south
 
+# Every route between a channel's logic and the band leaves through the
+# mouth, and with the channels filled as densely as the band the global
+# route of the first open-channel floorplan overflowed there and sent some
+# fifty nets over the south macros. A partial blockage holds the rest of
+# each channel to CHANNEL_DENSITY percent of its sites.
+proc channel_blockage {west east side} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set depth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
+  set left [[dict get $::macros $west] getBBox]
+  set right [[dict get $::macros $east] getBBox]
+  if {$side eq "north"} {
+    set y_low [expr {max([$left yMin], [$right yMin]) + $depth}]
+    set y_high [expr {min([$left yMax], [$right yMax])}]
+  } else {
+    set y_low [expr {max([$left yMin], [$right yMin])}]
+    set y_high [expr {min([$left yMax], [$right yMax]) - $depth}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$left xMax] $y_low [$right xMin] $y_high]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+}
+channel_blockage trajectory0 window1 north
+channel_blockage window1 window2 north
+channel_blockage window0 trajectory1 south
+channel_blockage trajectory1 trajectory2 south
+
 # the band's east end, between u_window[2] and the turned macro, faces the
 # port-0 pins of both and is kept for their routes
 set north_box [[dict get $macros window2] getBBox]

@@ -10,10 +10,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # each of some 150 register clock gates the router spent over an hour
 # dropping those rules one net at a time to clear congestion, so every
 # clock net is routed with the default rule from the start.
+set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    incr ndr_nets
   }
+}
+set ndr_left 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ndr_left
+  }
+}
+puts "Non-default rules taken off $ndr_nets nets, left on $ndr_left"
+if {$ndr_left > 0} {
+  error "$ndr_left nets keep a non-default rule"
 }
 
 # routing resources

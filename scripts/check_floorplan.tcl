@@ -152,6 +152,7 @@ foreach {row pair width} $gaps {
   }
   set covered 0
   set open 1
+  set density ""
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     if {![$blockage isSoft] || [$area xMin] > [$west xMax] || [$area xMax] < [$east xMin]} continue
@@ -159,11 +160,15 @@ foreach {row pair width} $gaps {
       set covered 1
     }
     if {[$area yMin] <= ($mouth_high + $far) / 2 && [$area yMax] >= ($mouth_low + $far) / 2} {
-      set open 0
+      set density [$blockage getMaxDensity]
+      if {$density == 0} {
+        set open 0
+      }
     }
   }
   item "soft blockage [join $pair { to }]" $covered "over the channel's mouth"
-  item "open channel [join $pair { to }]" $open "the channel beyond its mouth takes logic"
+  item "open channel [join $pair { to }]" $open \
+    "the channel beyond its mouth takes logic[expr {$density ne "" ? ", at most $density% of its sites" : ""}]"
 }
 set covered 0
 foreach blockage [$block getBlockages] {
