@@ -207,7 +207,10 @@ clk_cfg roots carry the same test branch, so every chain shifts on
 The core tree starts at the nand3 and divides into three root gates (load,
 backward, output) and an ungated branch for the sequencer, unpacker, FIFO core
 sides, memory wrappers and synchronizers. A root gate is open only while its
-role has a window in flight.
+role has a window in flight. Below them, synthesis gives every group of at
+least eight registers that share a load enable its own latch-based clock gate
+(sdlclkp after scan replacement, opened by ``scan_enable`` in shift), and the
+tree builder balances the branches under those gates with the rest.
 
 .. list-table::
    :header-rows: 1
@@ -272,17 +275,19 @@ from each other.
        90 degrees
      - 455.3 + 683.1 + 416.54 = 1,554.9 um
 
-The outline is sized from the synthesized standard-cell area A and the
-starting utilization of 45%, taken as A over the core area left beside the
-macros. The three 512x32 macros take 3 x 683.1 x 416.54 = 853,600 um2 and the
-three 1024x8 macros 3 x 455.3 x 446.46 = 609,800 um2, 1.46 mm2 in all. The core
-area is then A / 0.45 + 1.46 mm2, its width the square root of 1.5 times that
-area, and its height the area over the width, so the outline is 1.5:1 whatever
-A is. The width left in each row beyond its macros goes to its two channels in
-equal parts. At the first synthesis (A = 0.293 mm2 at TAPS = 10) the core is
-1,787.56 x 1,183.20 um (1.511:1), after the height is rounded down one row to
-keep the north macros' top edges near the 6.9 um grid, with north channels of
-96.6 and 97.3 um and south channels of 116.0 and 116.6 um. The floorplan
+The outline is sized from the standard-cell area A of the synthesized
+netlist with its flops and register clock gates replaced by their scan twins,
+which is the netlist that the placer receives, and the starting utilization of
+45%, taken as A over the core area left beside the macros. The three 512x32
+macros take 3 x 683.1 x 416.54 = 853,600 um2 and the three 1024x8 macros
+3 x 455.3 x 446.46 = 609,800 um2, 1.46 mm2 in all. The core area is then
+A / 0.45 + 1.46 mm2, its width the square root of 1.5 times that area, and its
+height the area over the width, so the outline is 1.5:1 whatever A is. The
+core is never lower than the tallest macro of each row and a band of 40 um,
+which the turned macro sets. The width left in each row beyond its macros goes
+to its two channels in equal parts. With A = 286,516 um2 (252,571 um2 before
+scan) the core is 1,775.14 x 1,183.20 um (1.500:1), with north channels of
+90.62 and 90.82 um and south channels of 110.04 and 110.16 um. The floorplan
 check holds every channel to at least 40 um.
 
 .. list-table::
@@ -328,8 +333,12 @@ the band above the south channel between ``u_window[0]`` and
 ``u_trajectory[1]``, where the clock pins enter, so that the core tree is
 rooted near the band's centre. The ring node sits below the north channel
 between ``u_trajectory[0]`` and ``u_window[1]``, through which the ring and
-scan pins enter. Soft blockages keep the
-channels' mouths free for routing.
+scan pins enter.
+
+Every route between a channel's logic and the band passes the channel's
+mouth. A soft blockage keeps the 30 um of each mouth free of cells, and a
+partial blockage lets the placer fill at most half of the sites in the rest
+of the channel.
 
 .. list-table::
    :header-rows: 1

@@ -39,7 +39,7 @@ clock_report: $(CLOCK_REPORT_DB)
 	done; exit $$failed
 
 # global route
-export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.1
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.3 met2 0.25 met3 0.15 met4 0.1
 export GLOBAL_ANTENNA_ROUNDS = 5
 export GLOBAL_ANTENNA_MARGIN = 30
 export CONGESTION_ITERATIONS = 30

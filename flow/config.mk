@@ -56,7 +56,7 @@ export CHANNEL_WIDE = 60
 export MACRO_HALO = 10
 export CHANNEL_MOUTH = 30
 # percent of a channel's sites beyond its mouth that the placer may fill
-export CHANNEL_DENSITY = 40
+export CHANNEL_DENSITY = 50
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14
 export PIN_LAYER_HORIZONTAL = met3

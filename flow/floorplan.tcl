@@ -10,7 +10,11 @@ link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# synthesized areas
+# Synthesized areas. The outline is sized from the netlist that the placer
+# receives, with every flop and register clock gate outside the clock mux
+# as its scan twin, because scan adds some 13% to the cell area here and the
+# first open-channel floorplan, sized without it, overflowed in global route.
+set logic_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,9 +22,15 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set logic_area [expr {$logic_area + $area}]
+  if {![string match {u_clock_mux/*} [$inst getName]] &&
+      [regexp {^sky130_fd_sc_hd__(e?df\w+|dlclkp_\d)$} [$master getName] -> cell]} {
+    set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$cell]
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 
 # macros by role and slot, u_window[0] as window0
@@ -348,14 +358,15 @@ place_edge_pins {clk_ch rate_select core_reset_n clk_ref} south $::env(PIN_LAYER
 
 source [file join [file dirname [info script]] scan_replace.tcl]
 
-# synthesized area, kept for the floorplan check
+# scan netlist area, kept for the floorplan check
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
 set macro_core [expr {$core_width * $core_height - $macro_area}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f" \
   $die_width $die_height $core_width $core_height [expr {$core_width / $core_height}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.2f%% of the core beside the macros" \
-  $cell_area $macro_area [expr {100.0 * $cell_area / $macro_core}]]
+puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 without, macros %.0f um2" $cell_area $logic_area $macro_area]
+puts [format "floorplan: utilization %.2f%% of the core beside the macros, %.2f%% without scan" \
+  [expr {100.0 * $cell_area / $macro_core}] [expr {100.0 * $logic_area / $macro_core}]]
 puts [format "floorplan: channels %.2f and %.2f um (north), %.2f and %.2f um (south)" {*}$channels]
 foreach {name orient} [concat $north $south] {
   set inst [dict get $macros $name]

@@ -46,6 +46,14 @@ pin_access
 global_route -congestion_report_file $::env(BUILD_DIR)/global_route/congestion.rpt \
   -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose
 
+# antennas
+# Diodes go in ahead of the repairs, which then fix the slew of their load.
+# The ratio margin leaves room for the detailed router's wires, and the
+# reroute allows the overflow at the turned macro's top edge, as the routes
+# above do.
+repair_antennas $::env(DIODE_CELL) -iterations $::env(GLOBAL_ANTENNA_ROUNDS) \
+  -ratio_margin $::env(GLOBAL_ANTENNA_MARGIN) -allow_congestion
+
 # repair with global route parasitics
 # Buffers on wires that cross a macro land over it and move further than
 # the placer's default search reaches.
@@ -64,11 +72,6 @@ detailed_placement -max_displacement {500 400}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(BUILD_DIR)/global_route/congestion_repair_timing.rpt
 
-# antennas
-# The ratio margin leaves room for the detailed router's wires, which
-# differ from the global route's.
-repair_antennas $::env(DIODE_CELL) -iterations $::env(GLOBAL_ANTENNA_ROUNDS) \
-  -ratio_margin $::env(GLOBAL_ANTENNA_MARGIN)
 check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
 
 global_connect

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 item "macro count" [expr {[dict size $macros] == 6}] "[dict size $macros] macros"
 
-# utilization, as synthesized cell area over the core beside the macros
+# utilization, as the scan netlist's cell area over the core beside the macros
 set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 if {$property eq "NULL"} {
   item utilization 0 "the database carries no synthesized cell area"
