@@ -74,6 +74,19 @@ $(WORK)/stamps/route: FORCE $(BUILD)/global_route/$(DESIGN_NAME).odb
 $(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
 	$(call stage,detail_route)
 
+# repairs on the routed database
+ECO_SETTINGS = FLOW_SDC ROUTE_THREADS DONT_USE_CELLS HOLD_MARGIN DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN \
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
+
+.PHONY: eco
+eco: $(BUILD)/eco/$(DESIGN_NAME).odb
+
+$(WORK)/stamps/eco: FORCE $(BUILD)/route/$(DESIGN_NAME).odb
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/eco.tcl,$(ECO_SETTINGS))
+
+$(BUILD)/eco/$(DESIGN_NAME).odb: $(WORK)/stamps/eco
+	$(call stage,eco)
+
 # finishing
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 FINISH_SETTINGS = FLOW_SDC FILL_CELLS
@@ -83,7 +96,7 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SR
 .PHONY: final
 final: $(FINAL).gds
 
-$(WORK)/stamps/finish: FORCE $(BUILD)/route/$(DESIGN_NAME).odb
+$(WORK)/stamps/finish: FORCE $(BUILD)/eco/$(DESIGN_NAME).odb
 	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/finish.tcl flow/report.tcl,$(FINISH_SETTINGS))
 
 $(FINAL).odb: $(WORK)/stamps/finish
@@ -113,5 +126,5 @@ $(FINAL).gds: $(FINAL).odb $(BUILD)/final/klayout.lyt flow/stream_vias.py
 
 .PHONY: clean_backend
 clean_backend:
-	rm -rf $(addprefix $(BUILD)/,cts global_route route final) \
-	  $(addprefix $(WORK)/stamps/,clock_tree global_route route finish)
+	rm -rf $(addprefix $(BUILD)/,cts global_route route eco final) \
+	  $(addprefix $(WORK)/stamps/,clock_tree global_route route eco finish)
