@@ -61,9 +61,10 @@ $(BUILD)/global_route/$(DESIGN_NAME).odb: $(WORK)/stamps/global_route
 # a fixed thread count keeps the router's results repeatable
 export ROUTE_THREADS = 8
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
-export ANTENNA_ROUNDS = 3
+export ANTENNA_ROUNDS = 2
 export ANTENNA_MARGIN = 10
-ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN
+export ROUTE_ITERATIONS = 20
+ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS ROUTE_ITERATIONS
 
 .PHONY: route
 route: $(BUILD)/route/$(DESIGN_NAME).odb
@@ -75,8 +76,9 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
 	$(call stage,detail_route)
 
 # repairs on the routed database
+export ECO_ROUTE_ITERATIONS = 10
 ECO_SETTINGS = FLOW_SDC ROUTE_THREADS DONT_USE_CELLS HOLD_MARGIN DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN \
-               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ECO_ROUTE_ITERATIONS
 
 .PHONY: eco
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb

@@ -8,16 +8,12 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The first full route went from 31,188 markers to about 110 by the 14th
+# iteration and held there to the 43rd, so the router stops at
+# ROUTE_ITERATIONS. Antennas are repaired in the ECO stage that follows.
 set report_dir $::env(BUILD_DIR)/route
-detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
-
-# antennas that the wires broke again, repaired and routed once more
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
-  incr rounds
-}
+detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS)
 check_antennas -report_file $report_dir/antennas.rpt
 
 if {![design_is_routed]} {

@@ -86,14 +86,18 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 
+# The router's last markers at the first detailed route did not clear in
+# its later iterations, so the ECO's routes stop after ECO_ROUTE_ITERATIONS.
 set report_dir $::env(BUILD_DIR)/eco
-detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
+set route_args [list -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+detailed_route {*}$route_args
 
 # antennas that the new wires broke
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1
+  detailed_route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $report_dir/antennas.rpt

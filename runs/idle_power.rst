@@ -45,3 +45,24 @@ gates in synthesis. The flow does not map them yet, so that is the next fix.
 The figures are estimates: parasitics are estimated from placement, the
 corner is typical only (the SRAMs' only view), and glitches are not counted.
 The check stands in ``signoff/pending`` as ``idle_power``.
+
+Register clock gates
+--------------------
+
+Synthesis now maps every enable shared by eight or more registers to a
+clock gate (commit 23de20e, record "Clock gates, channels and the outline from
+the scan netlist"). The same script on the clock-tree database of that commit,
+with parasitics estimated from placement, gave
+
+::
+
+    full load     28.343 mW over 513.9 us
+    idle          6.192 mW over 100.0 us
+    ratio         21.8% (limit 15%)
+    IDLE FAIL
+
+The idle draw is now the clock pins of the flops that still run (2.05 mW) and
+the clock tree (4.14 mW), of which the trunk above the root gates, the ungated
+branch and the clk_bm and clk_cfg trees run in idle. Reaching 15% takes about
+2 mW more, which needs the ungated branch's registers gated or moved under a
+root gate. That is an RTL change and is not made yet.

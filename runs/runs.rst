@@ -88,3 +88,33 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - 54,567 after the first pass
      - 1,789.86 x 1,183.20 (1.513:1)
      - Clock tree and global route
+   * - open channels, clock gates
+     - 23de20e
+     - global route, stopped
+     - +2.02 (tree)
+     - 0
+     - +0.05 (tree)
+     - 6,822
+     - not run
+     - 1,731.44 x 1,169.60 (1.480:1)
+     - Clock gates, channels and the outline from the scan netlist
+   * - channels at 40%
+     - 16d75b9
+     - global route, stopped
+     - +1.03 (tree)
+     - 0
+     - +0.05 (tree)
+     - 32,368
+     - not run
+     - 1,731.44 x 1,169.60 (1.480:1)
+     - Clock gates, channels and the outline from the scan netlist
+   * - outline from the scan netlist
+     - 5b2a822
+     - global route
+     - +0.39
+     - 0
+     - -0.02
+     - 58
+     - not run
+     - 1,775.14 x 1,183.20 (1.500:1)
+     - Clock gates, channels and the outline from the scan netlist
