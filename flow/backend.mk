@@ -75,7 +75,8 @@ $(WORK)/stamps/route: FORCE $(BUILD)/global_route/$(DESIGN_NAME).odb
 $(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
 	$(call stage,detail_route)
 
-# repairs on the routed database
+# repairs on the routed database; not yet ahead of the finishing stage,
+# because its detailed route stops on a pin without access (DRT-1231)
 export ECO_ROUTE_ITERATIONS = 10
 ECO_SETTINGS = FLOW_SDC ROUTE_THREADS DONT_USE_CELLS HOLD_MARGIN DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN \
                MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ECO_ROUTE_ITERATIONS
@@ -84,9 +85,12 @@ ECO_SETTINGS = FLOW_SDC ROUTE_THREADS DONT_USE_CELLS HOLD_MARGIN DIODE_CELL ANTE
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
 $(WORK)/stamps/eco: FORCE $(BUILD)/route/$(DESIGN_NAME).odb
-	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/extract.tcl flow/eco.tcl,$(ECO_SETTINGS))
 
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(WORK)/stamps/eco
+	@mkdir -p $(@D) $(WORK)/logs
+	EXTRACT_DB=$(BUILD)/route/$(DESIGN_NAME).odb EXTRACT_SPEF=$(BUILD)/eco/route.spef \
+	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(WORK)/logs/eco_extract.log
 	$(call stage,eco)
 
 # finishing
@@ -98,7 +102,7 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SR
 .PHONY: final
 final: $(FINAL).gds
 
-$(WORK)/stamps/finish: FORCE $(BUILD)/eco/$(DESIGN_NAME).odb
+$(WORK)/stamps/finish: FORCE $(BUILD)/route/$(DESIGN_NAME).odb
 	$(call stamp,$^ $(CONSTRAINTS) flow/load.tcl flow/constraints.tcl flow/finish.tcl flow/report.tcl,$(FINISH_SETTINGS))
 
 $(FINAL).odb: $(WORK)/stamps/finish

@@ -32,12 +32,13 @@ ci: generated_check model_check mux_check xcheck function_check
 	$(MAKE) early_check
 
 # everything from the checkout to GDS, then the sign-off and the own checks;
-# a failing check does not stop the others, and the target fails at the end
+# a failing check does not stop the others, and the target fails at the end;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 FINAL_DB = $(BUILD)/final/$(DESIGN_NAME).odb
 OWN_CHECKS = mux_check mux_netlist_check xcheck scan_check clock_report idle_power
 signoff: $(FINAL_DB) $(BUILD)/final/$(DESIGN_NAME).gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) CLOCK_REPORT_DB=$(FINAL_DB) MUX_DB=$(FINAL_DB) \
 	    POWER_DB=$(FINAL_DB) POWER_SPEF=$(BUILD)/final/$(DESIGN_NAME).spef || failed="$$failed $$check"; \

@@ -11,20 +11,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-proc extract {} {
+# Extraction rewrites the routed wires into segments that the router
+# rejects (DRT-1010), so the routed database is extracted in a session of
+# its own ahead of this one.
+proc extract {label} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/eco/$label.spef
+  read_spef $::env(BUILD_DIR)/eco/$label.spef
 }
 
 proc summary {label} {
-  puts "eco $label: setup [format %.3f [sta::worst_slack_cmd max]] ns,\
-    hold [format %.3f [sta::worst_slack_cmd min]] ns,\
+  puts "eco $label: setup [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+    hold [sta::format_time [sta::worst_slack_cmd min] 3] ns,\
     slew violations [sta::max_slew_violation_count],\
     capacitance violations [sta::max_capacitance_violation_count]"
 }
 
 # before
-extract
+read_spef $::env(BUILD_DIR)/eco/route.spef
 summary before
 
 # cells before the repairs
@@ -77,6 +82,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A new cell can take the access points of its neighbours' pins (DRT-1231
+# on untouched nets), so the nets of every cell within 3 um of a changed
+# one are routed again too.
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} continue
+      foreach other [dict get $bins "$bx,$by"] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        foreach pin [$other getITerms] {
+          set net [$pin getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -109,5 +154,5 @@ global_connect
 write_db $::env(BUILD_DIR)/eco/$::env(DESIGN_NAME).odb
 
 # after
-extract
+extract after
 summary after

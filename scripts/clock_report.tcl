@@ -141,7 +141,8 @@ if {$::env(MODE) eq "scan_shift"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
           set first [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
+        } elseif {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
+          # buffers on the way; antenna diodes have no output
           set next [[[$iterm getInst] findITerm X] getNet]
         }
       }

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(EXTRACT_DB)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] constraints.tcl]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
