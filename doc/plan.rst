@@ -411,10 +411,10 @@ an and gate with ``test_mode``, so the port stays low in operation.
      - Flops each
    * - 0 to 4
      - ``u_clock_mux``
-     - 769
+     - 770
    * - 5
      - ``u_clock_mux``
-     - 768
+     - 765
    * - 6
      - ``u_bm_clock``
      - 632
@@ -422,4 +422,4 @@ an and gate with ``test_mode``, so the port stays low in operation.
      - ``u_cfg_clock``
      - 144
 
-The lengths are those of the placed database of commit 0c110c1.
+The lengths are those of the final database of commit 6051491.

@@ -2,8 +2,10 @@ Runs
 ====
 
 Slack is at the slow corner (ss, 1.60 V, 100 C) in ``fast_retry`` with ideal
-clocks unless the stage is a tree or later. Overflow is the global-route
-estimate with the routing stage's layer adjustments. Area is the core.
+clocks unless the stage is a tree or later. In the row of the full sign-off,
+setup is the slow corner's and hold the worst of all modes and corners.
+Overflow is the global-route estimate with the routing stage's layer
+adjustments. Area is the core.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,50 @@ estimate with the routing stage's layer adjustments. Area is the core.
      - not run
      - 1,775.14 x 1,183.20 (1.500:1)
      - Clock gates, channels and the outline from the scan netlist
+   * - detailed route, stopped at iteration 43
+     - 5b2a822
+     - detailed route, stopped
+     -
+     -
+     -
+     - 58
+     - 106 to 139 markers from iteration 14
+     - 1,775.14 x 1,183.20 (1.500:1)
+     - First full pass to GDS
+   * - first full pass, signed off in three modes
+     - 6051491
+     - GDS and full sign-off
+     - -0.203
+     - -0.203
+     - -0.027
+     - 58
+     - 20 (DRC deck), 111 router markers
+     - 1,775.14 x 1,183.20 (1.500:1)
+     - First full pass to GDS
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 0c110c1, the last commit that
+changed ``rtl/``. The first full pass (commit 6051491) called for no RTL
+change that could be made and checked in that pass. Its idle-power miss may
+call for one, gating or moving the ungated branch's registers, and from now on
+an RTL change needs a reason from a report, a review row or a failing test.
+The outline at freeze, from the floorplan log and the sign-off's figures of
+that pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1,795.38 x 1,221.28 um, 2.193 mm2
+   * - core
+     - 1,775.14 x 1,183.20 um, 2.100 mm2
+   * - aspect ratio
+     - 1.500:1
+   * - utilization by the plan's definition
+     - 44.99% (scan netlist, 286,516 um2), 39.66% before scan
+   * - standard cells at GDS
+     - 345,636 um2, 54.3% of the core beside the macros
