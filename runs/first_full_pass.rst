@@ -79,7 +79,12 @@ verdict line:
 
     SIGNOFF FAIL retime_engine (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-With the misses listed in ``signoff/pending``, a run reads SIGNOFF OPEN.
+With the misses listed in ``signoff/pending``, ``make signoff_run`` on the
+same database then ended with
+
+::
+
+    SIGNOFF OPEN retime_engine (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ Figures come from the flow of commit 6051491 and the records in `runs/`
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
 | Router and DRC markers | none | 111 router markers, 20 DRC markers, 5 shorts (misses) | sign-off routing, drc, lvs |
-| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN with the pending list (22 checks pass) | sign-off |
+| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, 7 open | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view only, so they are estimates.
