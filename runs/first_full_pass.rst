@@ -65,7 +65,8 @@ stopped it. Extraction in the same session rewrote the routed wires into
 segments that the router rejects (DRT-1010), so extraction now runs in a
 session of its own. The router then stopped on a pin without access point,
 ``u_sequencer/slot_lead_out[59]`` RESET_B (DRT-1231), also after the nets of
-every cell within 3 um of a changed one were routed again. The finishing stage
+every cell within 3 um of a changed one were routed again, and again after a
+fresh ``pin_access`` ahead of the route. The finishing stage
 therefore reads the routed database, and the repairs are not in the GDS.
 
 Sign-off
