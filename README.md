@@ -44,7 +44,7 @@ view only, so they are estimates.
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
+Closed: the specification (interface and plan), the
 bit-exact reference model and its own checks, the full RTL at TAPS = 10, the
 self-checking testbench with the sign-off's design, bench, coverage and
 mutant checks passing, the clock mux simulation in RTL and on the final
@@ -54,8 +54,7 @@ from the scan netlist, scan replacement and stitching (eight chains, flushed
 on the final database), the clock tree, global and detailed routing, fill and
 GDS. The whole sign-off ran on one layout in `fast_retry`,
 `background_retry` and `scan_shift` at the slow and fast corners. RTL freeze
-is declared (`runs/runs.rst`, section RTL freeze): the RTL is that of commit
-0c110c1.
+is declared (Runs, section RTL freeze): the RTL is that of commit 0c110c1.
 
 Open, each with its figure in `signoff/pending`:
 
