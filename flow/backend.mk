@@ -9,13 +9,14 @@ export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clk
 export CLOCK_BALANCE_TOLERANCE = 0.05
 export CLOCK_LEAF_MARGIN = 0.3
 export CLOCK_DELAY_FANOUT = 8
+export CLOCK_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.05
 export SCAN_SDC = $(PROJECT_DIR)/constraints/scan_shift.sdc
 CLOCK_TREE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       MIN_CLOCK_ROUTING_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_CLUSTER_SIZE \
                       CLOCK_CLUSTER_DIAMETER UNGATED_BUFFER CLOCK_DELAY_CELLS CLOCK_BALANCE_TOLERANCE \
-                      CLOCK_LEAF_MARGIN CLOCK_DELAY_FANOUT SETUP_MARGIN HOLD_MARGIN SCAN_SDC
+                      CLOCK_LEAF_MARGIN CLOCK_DELAY_FANOUT CLOCK_LEAF_BUFFER SETUP_MARGIN HOLD_MARGIN SCAN_SDC
 
 .PHONY: clock_tree
 clock_tree: $(BUILD)/cts/$(DESIGN_NAME).odb
@@ -75,11 +76,14 @@ $(WORK)/stamps/route: FORCE $(BUILD)/global_route/$(DESIGN_NAME).odb
 $(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
 	$(call stage,detail_route)
 
-# repairs on the routed database; not yet ahead of the finishing stage,
-# because its detailed route stops on a pin without access (DRT-1231)
+# repairs on the routed database; not yet ahead of the finishing stage:
+# its detailed route stops on a pin without access (DRT-1231), and with that
+# net's wires taken off and the route run again, it stalls at about 5,000
+# markers in its ten iterations
 export ECO_ROUTE_ITERATIONS = 10
+export ECO_ROUTE_ATTEMPTS = 3
 ECO_SETTINGS = FLOW_SDC ROUTE_THREADS DONT_USE_CELLS HOLD_MARGIN DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN \
-               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ECO_ROUTE_ITERATIONS
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS
 
 .PHONY: eco
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb

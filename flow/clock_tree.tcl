@@ -243,7 +243,11 @@ foreach roots $domains {
       set input [$driver findITerm A]
       set pins [list [expr {$input ne "NULL" ? $input : [$driver findITerm CLK]}]]
     } elseif {[llength $group] <= $::env(CLOCK_DELAY_FANOUT)} {
-      set pins $group
+      # A delay cell is too weak to drive the registers' wire: the first
+      # full pass had clock pins at up to 967 ps behind one. So a clock
+      # buffer drives the group, and the delay cells go in front of it.
+      set leaf [add_delay $group $::env(CLOCK_LEAF_BUFFER)]
+      set pins [list [$leaf findITerm A]]
     } else {
       puts [format "clock tree: %d sinks on %s left at %.3f ns" [llength $group] [$net getName] $before]
       continue

@@ -57,6 +57,10 @@ export MACRO_HALO = 10
 export CHANNEL_MOUTH = 30
 # percent of a channel's sites beyond its mouth that the placer may fill
 export CHANNEL_DENSITY = 50
+# depth (um) beyond the halo and percent of sites of the strips in front of
+# the macros' data pins that face the band
+export PIN_FACE_DEPTH = 20
+export PIN_FACE_DENSITY = 50
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE = 14
 export PIN_LAYER_HORIZONTAL = met3

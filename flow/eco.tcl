@@ -136,13 +136,44 @@ global_route -end_incremental -allow_congestion
 set report_dir $::env(BUILD_DIR)/eco
 set route_args [list -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-detailed_route {*}$route_args
+
+# The router can stop on a pin that has lost its access points (DRT-1231),
+# also on a net that the ECO left alone: the first ECO stopped so on
+# u_sequencer/slot_lead_out[59] RESET_B, and a fresh pin access did not
+# help. That net's wires go, and the route starts again, a few times at most.
+proc route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route {*}$args]} message]} {
+      return
+    }
+    set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]
+    if {$pins eq {} || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "eco: detailed route failed in attempt $attempt: $message"
+    }
+    foreach pin $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $pin]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: the router names pin $pin, which the database does not have"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: attempt $attempt stopped at pin $pin without access, so net [$net getName] is routed again"
+    }
+  }
+}
+route {*}$route_args
 
 # antennas that the new wires broke
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route {*}$route_args
+  route {*}$route_args
   incr rounds
 }
 check_antennas -report_file $report_dir/antennas.rpt

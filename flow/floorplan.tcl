@@ -132,6 +132,76 @@ foreach candidate $candidates {
 }
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Every macro has pins on both of its upright edges. Where the nearest met4
+# track outside such an edge lies closer than a wire's half width and the
+# spacing rule but not on the macro, the router runs wires on it and breaks
+# the spacing to the macro's pins: at 0.22 um from the west edge of the
+# turned u_trajectory[2] the first full pass left 106 markers there. The
+# core widens by whole sites until every upright edge is clear of that
+# distance, with the middle macros of both rows placed as below.
+set met4 [[ord::get_db_tech] findLayer met4]
+set met4_half [expr {0.5 * [$met4 getWidth] / $dbu}]
+set met4_clear [expr {$met4_half + double([$met4 getSpacing]) / $dbu}]
+# the platform's track grid, which make_tracks lays after the outline
+set tracks [open $::env(PLATFORM_DIR)/make_tracks.tcl]
+if {![regexp -line {^make_tracks met4 -x_offset (\S+) -x_pitch (\S+)} [read $tracks] - met4_offset met4_pitch]} {
+  error "no met4 tracks in the platform's make_tracks.tcl"
+}
+close $tracks
+proc track_gap {x side} {
+  # distance from an upright edge to the nearest met4 track outside it
+  set pitch $::met4_pitch
+  if {$side eq "west"} {
+    set gap [expr {fmod($x - $::met4_offset, $pitch)}]
+  } else {
+    set gap [expr {fmod($::met4_offset - $x, $pitch)}]
+  }
+  if {$gap < 0} {
+    set gap [expr {$gap + $pitch}]
+  }
+  if {$gap > $pitch - 0.001} {
+    set gap 0.0
+  }
+  return $gap
+}
+proc macro_columns {core_width} {
+  # west x of each macro for a core width, the middle macro of each row on
+  # the site grid halfway through the row's spare width
+  set columns {}
+  foreach row [list $::north $::south] {
+    set first [width_of [lindex $row 0]]
+    set spare [expr {$core_width - [row_width $row]}]
+    set offset [expr {floor(($first + 0.5 * $spare) / $::site_width) * $::site_width}]
+    lassign $row west - middle - east -
+    dict set columns $west $::core_x
+    dict set columns $middle [expr {$::core_x + $offset}]
+    dict set columns $east [expr {$::core_x + $core_width - [width_of $east]}]
+  }
+  return $columns
+}
+proc edges_in_trap {core_width} {
+  set trapped {}
+  dict for {name x} [macro_columns $core_width] {
+    foreach {edge side} [list $x west [expr {$x + [width_of $name]}] east] {
+      set gap [track_gap $edge $side]
+      if {$gap > $::met4_half + 0.001 && $gap < $::met4_clear - 0.001} {
+        lappend trapped [format "%s %s %.2f um" $name $side $gap]
+      }
+    }
+  }
+  return $trapped
+}
+set widened 0
+while {[llength [set trapped [edges_in_trap $core_width]]] > 0} {
+  if {$widened >= 30} {
+    error "no core width within 30 sites keeps the macro edges clear of met4 tracks: $trapped"
+  }
+  puts "floorplan: met4 track too near a macro edge at core width [format %.2f $core_width] um: $trapped"
+  set core_width [expr {$core_width + $site_width}]
+  incr widened
+}
+puts "floorplan: core widened by $widened sites so that no met4 track lies within [format %.2f $met4_clear] um outside a macro edge"
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 set die_width [expr {$core_right + $core_x}]
@@ -139,12 +209,12 @@ set die_height [expr {$core_top + $core_y}]
 
 # each row's spare width is shared by its two channels, with the middle
 # macro on the site grid
+set columns [macro_columns $core_width]
 set channels {}
 foreach row [list $north $south] {
-  set first [width_of [lindex $row 0]]
-  set spare [expr {$core_width - [row_width $row]}]
-  set offset [expr {floor(($first + 0.5 * $spare) / $site_width) * $site_width}]
-  lappend channels [expr {$offset - $first}] [expr {$spare - $offset + $first}]
+  lassign $row west - middle - east -
+  lappend channels [expr {[dict get $columns $middle] - $core_x - [width_of $west]}] \
+    [expr {[dict get $columns $east] - [dict get $columns $middle] - [width_of $middle]}]
 }
 set north_west [lindex $channels 0]
 set south_west [lindex $channels 2]
@@ -235,6 +305,32 @@ channel_blockage trajectory0 window1 north
 channel_blockage window1 window2 north
 channel_blockage window0 trajectory1 south
 channel_blockage trajectory1 trajectory2 south
+
+# The port-0 data pins of the macros in both rows face the band, and the
+# cells that the placer packs in front of them leave the pins' wires no room
+# to turn: with the widened core the global route overflowed 72 times, on
+# met3 above u_trajectory[1]'s data pins. A partial blockage beyond the halo
+# holds a strip PIN_FACE_DEPTH deep in front of each of those edges to
+# PIN_FACE_DENSITY percent of its sites. The faces of u_window[2] and of the
+# turned macro lie at the band's east end and in a channel, which the
+# blockages above already hold.
+proc pin_face_blockage {name side} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set depth [expr {round($::env(PIN_FACE_DEPTH) * $dbu)}]
+  set box [[dict get $::macros $name] getBBox]
+  if {$side eq "north"} {
+    set y_low [expr {[$box yMax] + $halo}]
+  } else {
+    set y_low [expr {[$box yMin] - $halo - $depth}]
+  }
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMin] $y_low [$box xMax] [expr {$y_low + $depth}]]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(PIN_FACE_DENSITY)
+}
+foreach {name side} {trajectory0 south window1 south window0 north trajectory1 north} {
+  pin_face_blockage $name $side
+}
 
 # the band's east end, between u_window[2] and the turned macro, faces the
 # port-0 pins of both and is kept for their routes

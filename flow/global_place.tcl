@@ -25,6 +25,23 @@ foreach name [lmap port $test_pins { get_full_name $port }] {
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
+# buffer_ports leaves out the outputs that case analysis holds too: the
+# scan outputs, which their test_mode gates keep low in operation
+foreach name [lmap port [get_ports {scan_out[*]}] { get_full_name $port }] {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  if {[string match {*__buf_*} [[$driver getMaster] getName]]} continue
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set label [string map {[ _ ] {}} $name]
+  insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name ${label}_output -net_name ${label}_unbuffered \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+foreach name [lmap port [get_ports {scan_out[*]}] { get_full_name $port }] {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  if {![string match {*__buf_*} [[$driver getMaster] getName]]} {
+    error "$name is driven by [$driver getName] ([[$driver getMaster] getName]), not a buffer"
+  }
+}
+
 set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
 repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/HI

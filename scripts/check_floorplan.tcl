@@ -132,6 +132,32 @@ dict for {name inst} $macros {
   }
   item "keep-out of $name" [expr {$given && $crossed == 0}] "halo [expr {$given ? "set" : "missing"}], $crossed rows inside it"
 }
+# upright macro edges and the met4 tracks beside them: a track outside an
+# edge closer than a wire's half width plus the spacing rule, yet off the
+# macro, carries wires that break the spacing to the macro's pins
+set met4 [$tech findLayer met4]
+set tracks [$block findTrackGrid $met4]
+if {$tracks eq "NULL" || [llength [$tracks getGridX]] == 0} {
+  item "met4 tracks" 0 "the database has no met4 track grid"
+} else {
+  set grid_x [$tracks getGridX]
+  set half [expr {[$met4 getWidth] / 2}]
+  set clear [expr {$half + [$met4 getSpacing]}]
+  dict for {name inst} $macros {
+    set box [$inst getBBox]
+    set trapped {}
+    foreach x $grid_x {
+      foreach side {west east} gap [list [expr {[$box xMin] - $x}] [expr {$x - [$box xMax]}]] {
+        if {$gap > $half && $gap < $clear} {
+          lappend trapped [format "%s %.2f um" $side [um $gap]]
+        }
+      }
+    }
+    item "met4 tracks beside $name" [expr {[llength $trapped] == 0}] \
+      [expr {[llength $trapped] ? "track within [format %.2f [um $clear]] um outside the edge: $trapped" : "no track within [format %.2f [um $clear]] um outside an upright edge"}]
+  }
+}
+
 # each channel's mouth under a soft blockage, and the rest of the channel
 # open to the placer
 set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
