@@ -25,8 +25,16 @@ foreach net [$block getNets] {
     break
   }
 }
+# The extraction goes through a SPEF file: read straight from memory, it
+# put the core clock 1.4 ns earlier on the first full pass's final
+# database (standard deviation 0.36 ns over the register clock pins) than
+# the same extraction read back from its SPEF, which came within 0.07 ns of
+# the sign-off's parasitics.
 if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join [file dirname $::env(CLOCK_REPORT_DB)] clock_report.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
