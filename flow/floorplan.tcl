@@ -133,13 +133,15 @@ foreach candidate $candidates {
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
-# Every macro has pins on both of its upright edges. Where the nearest met4
-# track outside such an edge lies closer than a wire's half width and the
-# spacing rule but not on the macro, the router runs wires on it and breaks
-# the spacing to the macro's pins: at 0.22 um from the west edge of the
-# turned u_trajectory[2] the first full pass left 106 markers there. The
-# core widens by whole sites until every upright edge is clear of that
-# distance, with the middle macros of both rows placed as below.
+# Every macro has pins on both of its upright edges. A met4 track outside
+# such an edge, closer than a wire's half width and the spacing rule but not
+# on the macro, can carry no wire that keeps the spacing to the macro's
+# pins. The west edge of the turned u_trajectory[2] had one at 0.22 um, so
+# the core widens by whole sites until every upright edge is clear of that
+# distance, with the middle macros of both rows placed as below. The router's
+# markers at that edge did not come from this track: with the edge clear
+# they stayed, 0.39 to 0.62 um inside the macro, where its met4 wires enter
+# the pins that the turn put on the west edge.
 set met4 [[ord::get_db_tech] findLayer met4]
 set met4_half [expr {0.5 * [$met4 getWidth] / $dbu}]
 set met4_clear [expr {$met4_half + double([$met4 getSpacing]) / $dbu}]

@@ -134,7 +134,7 @@ dict for {name inst} $macros {
 }
 # upright macro edges and the met4 tracks beside them: a track outside an
 # edge closer than a wire's half width plus the spacing rule, yet off the
-# macro, carries wires that break the spacing to the macro's pins
+# macro, can carry no wire that keeps the spacing to the macro's pins
 set met4 [$tech findLayer met4]
 set tracks [$block findTrackGrid $met4]
 if {$tracks eq "NULL" || [llength [$tracks getGridX]] == 0} {
