@@ -136,9 +136,14 @@ The project's own checks on the final database:
    * - idle power
      - 21.2% of full load with the extracted parasitics (fails 15%)
 
-Core skew was 0.380 ns on the tree database and is 1.134 ns on the routed
-wires, because the tree's branches under the register clock gates were
-balanced with delay cells against placement estimates of the wire. The clock
+Correction: the clock report above timed the routed database with its
+extraction read straight from memory, which put the core clock 1.4 ns early.
+Read back from a SPEF, the same database gives core skew 0.616 ns and
+insertion 5.359 ns from clk_ch (record "Second pass: clean-checkout runs,
+pin-face blockages and the clock report"). The explanation first given here,
+that the delay cells were balanced against placement estimates of the wire,
+rested on the wrong figures: the global-route estimate comes within 0.05 ns
+of the sign-off's parasitics on average. The clock
 mux simulation on the netlist has no back-annotated delays, so its shortest
 pulse of 6.000 ns is the logic's, and it runs about 50,000 core cycles and
 does not check done_irq, stalls or the ring.

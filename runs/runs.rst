@@ -140,6 +140,36 @@ adjustments. Area is the core.
      - 20 (DRC deck), 111 router markers
      - 1,775.14 x 1,183.20 (1.500:1)
      - First full pass to GDS
+   * - clean checkout, first pass's flow
+     - f438d62
+     - GDS and full sign-off
+     - -0.203
+     - -0.203
+     - -0.027
+     - 58
+     - 20 (DRC deck), 111 router markers
+     - 1,775.14 x 1,183.20 (1.500:1)
+     - Second pass: clean-checkout runs, pin-face blockages and the clock report
+   * - widened core, pin-face blockages, four threads
+     - 5daea2f
+     - global route
+     - +0.25
+     - 0
+     - +0.05
+     - 16
+     - not run
+     - 1,775.60 x 1,183.20 (1.501:1)
+     - Second pass: clean-checkout runs, pin-face blockages and the clock report
+   * - clean checkout, second pass
+     - 8ea7f20
+     - GDS and full sign-off
+     - -0.236
+     - -0.236
+     - -0.169 (scan_shift)
+     - 16
+     - 19 (DRC deck), 103 router markers
+     - 1,775.60 x 1,183.20 (1.501:1)
+     - Second pass: clean-checkout runs, pin-face blockages and the clock report
 
 RTL freeze
 ----------

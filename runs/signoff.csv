@@ -1,17 +1,17 @@
 name,figure,value
 retime_engine,bench_sector_cycles,42823
 retime_engine,bench_sector_samples,40000
-retime_engine,cell_area_um2,345636
-retime_engine,core_area_um2,2.10035e+06
+retime_engine,cell_area_um2,346525
+retime_engine,core_area_um2,2.10089e+06
 retime_engine,cycles_per_sample,1.07058
-retime_engine,die_area_um2,2.19266e+06
-retime_engine,excepted_endpoints,4116
+retime_engine,die_area_um2,2.19322e+06
+retime_engine,excepted_endpoints,4140
 retime_engine,exceptions,38
-retime_engine,hold_slack_ns,-0.026866
+retime_engine,hold_slack_ns,-0.168567
 retime_engine,max_delays_ns,12
 retime_engine,period_ns,12
-retime_engine,power_mw,65.8172
-retime_engine,setup_slack_ns,-0.202624
+retime_engine,power_mw,66.3787
+retime_engine,setup_slack_ns,-0.236163
 retime_engine,synth_cells,33958
-retime_engine,timed_endpoints,38192
-retime_engine,wire_length_um,1.53489e+06
+retime_engine,timed_endpoints,38204
+retime_engine,wire_length_um,1.63161e+06
