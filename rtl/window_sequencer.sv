@@ -152,6 +152,7 @@ module window_sequencer #(
   logic output_started;
   logic output_finished;
   logic rotate;
+  logic record_update;
   logic splice_start_next;
   logic output_start_next;
 
@@ -279,6 +280,17 @@ module window_sequencer #(
   // records of the backward and output windows
   // registered to keep the role registers off the units' paths, so a unit
   // starts two cycles after a rotation, once its record has settled
+  // The records reload only in the cycle after a rotation, a sample or a
+  // forward phase, the only events that change a slot record or a role. They
+  // hold while idle, which lets their clock gate close.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      record_update <= 1'b0;
+    end else begin
+      record_update <= rotate | accept | forward_phase_valid;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       splice_length <= '0;
@@ -295,7 +307,7 @@ module window_sequencer #(
       output_stage_sector_last <= 1'b0;
       output_stage_lead_in <= '0;
       output_stage_lead_out <= '0;
-    end else begin
+    end else if (record_update) begin
       for (int s = 0; s < 3; s++) begin
         if (backward_role[s]) begin
           splice_length <= slot_length[s];
