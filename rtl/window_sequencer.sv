@@ -187,19 +187,22 @@ module window_sequencer #(
   logic [15:0] loaded_samples;
   logic        sector_end_write;
 
+  // The sample is merged through a field mask rather than selected field by
+  // field, so that synthesis sees one load enable for the whole lead-out
+  // record and gives it a clock gate.
   function automatic logic [LEAD_WIDTH-1:0] with_lead_sample(
     input logic [LEAD_WIDTH-1:0] lead,
     input logic [9:0]            index,
     input logic signed [5:0]     value
   );
-    logic [LEAD_WIDTH-1:0] result;
-    result = lead;
+    logic [LEAD_WIDTH-1:0] field;
+    field = '0;
     for (int k = 0; k < HALF; k++) begin
       if (index == 10'(k)) begin
-        result[6*k +: 6] = value;
+        field[6*k +: 6] = '1;
       end
     end
-    return result;
+    return (lead & ~field) | ({HALF{value}} & field);
   endfunction
 
   // slot lookups
