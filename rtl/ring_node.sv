@@ -232,7 +232,6 @@ module ring_node #(
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       status_request <= 1'b0;
-      status_held <= 48'd0;
       status_held_valid <= 1'b1;
       status_settle <= 5'd0;
     end else begin
@@ -243,9 +242,18 @@ module ring_node #(
         status_request <= ~status_request;
         status_held_valid <= 1'b0;
       end else if (status_capture) begin
-        status_held <= status_counts;
         status_held_valid <= 1'b1;
       end
+    end
+  end
+
+  // one load condition, so that the snapshot gets a clock gate that stays
+  // closed between captures
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      status_held <= 48'd0;
+    end else if (status_capture && !status_send) begin
+      status_held <= status_counts;
     end
   end
 
