@@ -170,6 +170,16 @@ adjustments. Area is the core.
      - 19 (DRC deck), 103 router markers
      - 1,775.60 x 1,183.20 (1.501:1)
      - Second pass: clean-checkout runs, pin-face blockages and the clock report
+   * - register groups gated in idle, four threads
+     - 8973b6f
+     - clock tree
+     - +1.82 (tree)
+     - 0
+     - +0.05 (tree)
+     -
+     -
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Idle power against full load
 
 RTL freeze
 ----------
@@ -197,3 +207,8 @@ that pass:
      - 44.99% (scan netlist, 286,516 um2), 39.66% before scan
    * - standard cells at GDS
      - 345,636 um2, 54.3% of the core beside the macros
+
+The idle-power report gave the first such reason. Commits 4f72399, 12e51a6
+and 8973b6f change the sequencer and the ring node so that three register
+groups stop while idle, with no change at the ports (record "Idle power
+against full load").

@@ -58,7 +58,8 @@ GDS. `make signoff` builds all of it from a clean checkout in about 80
 minutes at eight threads and runs the whole sign-off on one layout in
 `fast_retry`, `background_retry` and `scan_shift` at the slow and fast
 corners, and the project's own checks. RTL freeze is declared (Runs, section
-RTL freeze): the RTL is that of commit 0c110c1.
+RTL freeze): the RTL is that of commit 0c110c1 with the idle-power changes
+of commit 8973b6f.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -73,8 +74,10 @@ Open, each with its figure in `signoff/pending`:
   finishing stage;
 - clock insertion, far over 3.5 ns, core skew, and clock slew at typical:
   they need another tree, with the register clock gates high in it;
-- idle power, which needs an RTL change that gates the ungated branch's
-  registers.
+- idle power on the final database, 20.9% in the last full run. The RTL of
+  commit 8973b6f gates three more register groups and brings the tree
+  database from 21.4% to 10.6% (record "Idle power against full load"), but
+  the final database has not been rebuilt with it.
 
 Known weaknesses of the project's own checks: the mux simulation on the
 netlist has no back-annotated delays, runs about 50,000 core cycles and does
