@@ -209,8 +209,17 @@ backward, output) and an ungated branch for the sequencer, unpacker, FIFO core
 sides, memory wrappers and synchronizers. A root gate is open only while its
 role has a window in flight. Below them, synthesis gives every group of at
 least eight registers that share a load enable its own latch-based clock gate
-(sdlclkp after scan replacement, opened by ``scan_enable`` in shift), and the
-tree builder balances the branches under those gates with the rest.
+(sdlclkp after scan replacement, opened by ``scan_enable`` in shift).
+
+The flow builds the trees from placement instead of with the tree builder.
+Each register clock gate is copied until every copy drives at most ten
+registers within 80 um, and the other registers are grouped in the same way
+under leaf buffers of up to twenty. Above the gates and leaf buffers, levels
+of clkinv_16 come in pairs, each net within an estimated 0.3 pF, and clock
+buffers beside the root drive the top level. An inverter takes half a
+buffer's delay at the slow corner, which keeps the insertion within its
+3.5 ns. Delay cells in front of the early branches and leaf groups then
+bring the skew within its limit.
 
 .. list-table::
    :header-rows: 1

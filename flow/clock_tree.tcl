@@ -10,8 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # clock roots beside their combining gate
-# The tree builder moves the driver of each net that it builds to the middle
-# of its sinks, so the roots are fixed once they stand together.
 set roots {
   u_clock_mux/u_combine {u_clock_mux/u_ch_gate u_clock_mux/u_ref_gate u_clock_mux/u_scan_gate
     u_clock_mux/u_ch_inverter u_clock_mux/u_ref_inverter u_clock_mux/u_scan_inverter
@@ -44,25 +42,17 @@ proc output_net {inst} {
 }
 
 # clock port buffers
-# buffer_ports leaves the clock inputs alone, so each gets a clock buffer at
-# its pin. The sources of the core clock get a second one beside the mux,
-# which keeps the slew at the mux's own registers within the clock limit
-# after the long wire from the pin.
+# Each clock port gets a clock buffer at its pin, which drives the wire to
+# the mux or the clk_bm and clk_cfg roots and the registers there.
 proc pin_location {bterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-lassign [[$block findInst u_clock_mux/u_combine] getLocation] x y
 foreach port {clk_ch clk_ref clk_bm clk_cfg} {
   set bterm [$block findBTerm $port]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
     -buffer_name ${port}_input -net_name ${port}_buffered -location [pin_location $bterm]
-  if {$port in {clk_ch clk_ref}} {
-    set input [[lindex [[$bterm getNet] getITerms] 0] getInst]
-    insert_buffer -net [[output_net $input] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
-      -buffer_name ${port}_local -net_name ${port}_local -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
 }
 detailed_placement
 
@@ -84,8 +74,7 @@ if {[llength $stray]} {
 # ungated branch and macros
 # The registers and the macros that the nand3 drives directly move to two
 # buffers beside it, so that the root gates hang from the nand3 alone and
-# each tree below holds one kind of sink. The buffers are plain ones because
-# the tree builder skips a net that a clock buffer drives.
+# each tree below holds one kind of sink.
 set combine [$block findInst u_clock_mux/u_combine]
 set core_net [[$combine findITerm Y] getNet]
 set groups {}
@@ -107,34 +96,189 @@ foreach inst $splits {
   $inst setPlacementStatus FIRM
 }
 
-# trees
-# Each root net is named, so the nets of the raw sources, which only clock
-# the mux's own registers, get no tree and no balancing against the core.
-set branches [list {*}$splits [$block findInst u_load_gate/u_cell] [$block findInst u_backward_gate/u_cell] \
-  [$block findInst u_output_gate/u_cell]]
-set root_nets [lmap inst [concat $branches [$block findInst u_bm_clock/u_combine] [$block findInst u_cfg_clock/u_combine]] {
-  [output_net $inst] getName
-}]
-# the register clock gates' nets, which the builder leaves alone unless
-# named, renamed because it reads no escaped name
-set register_gates 0
-foreach inst [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match u_*_gate/u_cell [$inst getName]]} {
-    set net [output_net $inst]
-    $net rename clk_gated_$register_gates
-    lappend root_nets [$net getName]
-    incr register_gates
+# pin groups halved across their longer side
+proc bisect {iterms limit span} {
+  set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list $x $y $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $limit && max($width, $height) <= $span * $dbu)} {
+    return [list $iterms]
+  }
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]
+}
+
+proc pin_cap {iterm} {
+  set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::pin_caps $name]} {
+    dict set ::pin_caps $name [get_property [lindex [get_lib_pins */$name] 0] capacitance]
+  }
+  dict get $::pin_caps $name
+}
+set ::pin_caps {}
+
+# estimated load of a net from its sinks' spread: pins plus a Steiner
+# length of max(half perimeter, 0.75 sqrt(n A)) of clock wire
+proc split_load {iterms limit {anchor ""}} {
+  set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list $x $y $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  if {$anchor ne ""} {
+    lappend xs [lindex $anchor 0]
+    lappend ys [lindex $anchor 1]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set count [llength $iterms]
+  set wire [expr {max($width + $height, 0.75 * sqrt(($count + 1) * $width * $height))}]
+  set load [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { pin_cap $iterm }]] + $wire * $::env(CLOCK_WIRE_CAP)}]
+  if {$count <= 1 || $load <= $limit} {
+    return [list $iterms]
+  }
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] { lindex $point 2 }]
+  set half [expr {$count / 2}]
+  concat [split_load [lrange $sorted 0 [expr {$half - 1}]] $limit $anchor] \
+    [split_load [lrange $sorted $half end] $limit $anchor]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# register clock gate copies
+# Each register clock gate is copied until every copy drives at most
+# CLOCK_GATE_FANOUT registers within CLOCK_LEAF_SPAN, so that no gate needs
+# a tree of its own below it. The copies share the gate's enable and test
+# enable.
+set copies 0
+set ::clock_cells 0
+foreach gate [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$gate getMaster] getName]] || [string match u_*_gate/u_cell [$gate getName]]} continue
+  set net [output_net $gate]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [bisect $sinks $::env(CLOCK_GATE_FANOUT) $::env(CLOCK_LEAF_SPAN)]
+  $gate setLocation {*}[centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_copy$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+    incr copies
   }
 }
-puts "clock tree: [llength $root_nets] root nets, $register_gates of them behind register clock gates"
-clock_tree_synthesis -clk_nets $root_nets -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
+puts "clock tree: $copies register clock gate copies"
+detailed_placement
+
+# trees
+# The trees are built here by bisection rather than by the tree builder,
+# whose binary levels and balance cells put the latest register 4.7 ns
+# behind clk_ch. Registers are grouped by location under leaf buffers, the
+# register clock gates stand at the same level, and branch buffers drive
+# groups of those within an estimated load until CLOCK_TOP_FANOUT or fewer
+# are left. The branch levels are inverters, in pairs, which take half a
+# buffer's delay at the slow corner. Drive buffers beside the root then
+# take a group each.
+proc add_driver {iterms master name {location ""}} {
+  set block [ord::get_db_block]
+  if {$location eq ""} {
+    set location [centre $iterms]
+  }
+  set index [incr ::clock_cells]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+  set net [odb::dbNet_create $block clk_${name}_$index]
+  $net setSigType CLOCK
+  set source [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $driver setLocation {*}$location
+  $driver setPlacementStatus PLACED
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc build_tree {net} {
+  set root [[$net getFirstOutput] getInst]
+  set registers {}
+  set level {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      lappend level $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  foreach group [bisect $registers $::env(CLOCK_LEAF_FANOUT) $::env(CLOCK_LEAF_SPAN)] {
+    lappend level [add_driver $group $::env(CLOCK_LEAF_DRIVER) clock_leaf]
+  }
+  set inverting 0
+  while {[llength $level] > $::env(CLOCK_TOP_FANOUT) || $inverting} {
+    set groups [split_load $level $::env(CLOCK_BRANCH_LOAD)]
+    if {[llength $groups] == [llength $level] && !$inverting} break
+    set level [lmap group $groups { add_driver $group $::env(CLOCK_INVERTER) clock_branch }]
+    set inverting [expr {!$inverting}]
+  }
+  set groups [split_load $level $::env(CLOCK_DRIVE_LOAD) [$root getLocation]]
+  foreach group $groups {
+    add_driver $group $::env(CLOCK_ROOT_BUFFER) clock_drive [$root getLocation]
+  }
+  puts "clock tree: [$root getName] drives [llength $groups] buffers for [llength $level] branches"
+}
+
+set branches [list {*}$splits [$block findInst u_load_gate/u_cell] [$block findInst u_backward_gate/u_cell] \
+  [$block findInst u_output_gate/u_cell]]
+foreach inst $splits {
+  if {[string match clock_ungated* [$inst getName]]} {
+    build_tree [output_net $inst]
+  }
+}
+foreach name {u_load_gate/u_cell u_backward_gate/u_cell u_output_gate/u_cell u_bm_clock/u_combine u_cfg_clock/u_combine} {
+  build_tree [output_net [$block findInst $name]]
+}
 
 # macro clock buffers
-# The builder gives three macros one leaf buffer and drives their clock
-# pins over up to 700 um, past the clock slew limit, so each pin gets a
-# buffer of its own beside it.
+# Each macro's clock pin gets a buffer of its own beside it, because the
+# six pins lie up to 700 um apart.
 foreach inst [$block getInsts] {
   set pin [$inst findITerm clk0]
   if {![[$inst getMaster] isBlock] || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
@@ -144,24 +288,13 @@ foreach inst [$block getInsts] {
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
-# root gate drivers
-# Each tree's root buffer stands in the middle of its sinks, some 500 um
-# from the gate, so a clock buffer beside each gate drives that wire in
-# place of the gate.
-foreach name {u_load_gate/u_cell u_backward_gate/u_cell u_output_gate/u_cell} {
-  set gate [$block findInst $name]
-  lassign [$gate getLocation] x y
-  insert_buffer -net [[output_net $gate] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) -buffer_name clock_drive \
-    -net_name clk_drive -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-# The clk_cfg registers stand in the channels on both sides of u_window[1],
-# so the middle of their tree lies over the macro, and its buffers move
-# further than the placer's default search reaches.
+# A branch buffer stands at the middle of its loads, which can lie over a
+# macro (the clk_cfg registers sit on both sides of u_window[1]), so it may
+# move further than the placer's default search reaches.
 detailed_placement -max_displacement {500 400}
 
 # register and macro clock pins below a branch root, by the net that
-# drives them, through the tree's buffers and past its dummy loads
+# drives them, through the tree's buffers, inverters and gates
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [[sta::sta_to_db_pin $pin] getName] 1
@@ -175,7 +308,7 @@ proc sink_groups {inst} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[regexp {__(clk)?buf_|__clkdlybuf|__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {__(clk)?buf_|__clkinv_|__clkdlybuf|__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
       lappend groups {*}[sink_groups [$iterm getInst]]
     } elseif {[dict exists $::clock_pins [$iterm getName]]} {
       lappend sinks $iterm
@@ -216,10 +349,8 @@ foreach inst $branches {
 }
 
 # leaf balance
-# The builder hangs some registers on its upper levels, well before the
-# leaves. A group more than the margin below the latest one gets a delay
-# cell in front of its leaf buffer, or in front of the registers themselves
-# where they share a net with the tree's buffers, which only lifts the
+# A group of registers more than the margin below the latest one gets delay
+# cells in front of its leaf driver or clock gate, which lifts only the
 # early sinks and leaves the insertion as it is. Each domain is balanced on
 # its own, because registers behind clock gates come late in the clk_bm and
 # clk_cfg trees too.
@@ -227,31 +358,19 @@ set domains [list $branches [list [$block findInst u_bm_clock/u_combine]] [list 
 foreach roots $domains {
   set groups [concat {*}[lmap inst $roots { sink_groups $inst }]]
   set latest [tcl::mathfunc::max {*}[lmap group $groups { mean $group }]]
+  foreach group $groups {
+    if {[mean $group] == $latest} {
+      puts [format "clock tree: latest %d sinks on %s at %.3f ns" [llength $group] [[[lindex $group 0] getNet] getName] $latest]
+    }
+  }
   set margin $::env(CLOCK_LEAF_MARGIN)
   foreach group $groups {
     set before [mean $group]
     if {$before >= $latest - $margin} continue
     set net [[lindex $group 0] getNet]
     set driver [[$net getFirstOutput] getInst]
-    set branching 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && $iterm ni $group && [output_net [$iterm getInst]] ne "NULL"} {
-        set branching 1
-      }
-    }
-    if {!$branching} {
-      set input [$driver findITerm A]
-      set pins [list [expr {$input ne "NULL" ? $input : [$driver findITerm CLK]}]]
-    } elseif {[llength $group] <= $::env(CLOCK_DELAY_FANOUT)} {
-      # A delay cell is too weak to drive the registers' wire: the first
-      # full pass had clock pins at up to 967 ps behind one. So a clock
-      # buffer drives the group, and the delay cells go in front of it.
-      set leaf [add_delay $group $::env(CLOCK_LEAF_BUFFER)]
-      set pins [list [$leaf findITerm A]]
-    } else {
-      puts [format "clock tree: %d sinks on %s left at %.3f ns" [llength $group] [$net getName] $before]
-      continue
-    }
+    set input [$driver findITerm A]
+    set pins [list [expr {$input ne "NULL" ? $input : [$driver findITerm CLK]}]]
     balance $pins [expr {$latest - $margin / 2}] [list mean $group] [expr {$margin / 2}]
     puts [format "clock tree: %d sinks on %s from %.3f to %.3f ns" [llength $group] [$net getName] $before [mean $group]]
   }

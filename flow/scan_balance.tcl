@@ -60,6 +60,15 @@ foreach root {u_bm_clock u_cfg_clock} {
     [mean_arrival $root/u_combine] $target]
 }
 
+# hold in shift
+# The flow's own repairs read the operating SDC, where the crossings from
+# clk_bm and clk_cfg into the core are bounded in delay only. In shift those
+# paths run on scan_clk through trees balanced by their means, so their hold
+# is repaired here, with the margin that the estimate from placement needs.
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+report_worst_slack -min
+report_tns -min
+
 detailed_placement
 check_placement
 global_connect

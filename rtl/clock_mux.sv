@@ -122,41 +122,41 @@ module clock_mux (
   assign ch_gate_enable = ch_enabled & ~test_mode;
   assign ref_gate_enable = ref_enabled & ~test_mode;
 
-  sky130_fd_sc_hd__dlclkp_1 u_ch_gate (
+  sky130_fd_sc_hd__dlclkp_2 u_ch_gate (
     .CLK  (clk_ch),
     .GATE (ch_gate_enable),
     .GCLK (ch_gated)
   );
 
-  sky130_fd_sc_hd__dlclkp_1 u_ref_gate (
+  sky130_fd_sc_hd__dlclkp_2 u_ref_gate (
     .CLK  (clk_ref),
     .GATE (ref_gate_enable),
     .GCLK (ref_gated)
   );
 
-  sky130_fd_sc_hd__dlclkp_1 u_scan_gate (
+  sky130_fd_sc_hd__dlclkp_2 u_scan_gate (
     .CLK  (scan_clk),
     .GATE (test_mode),
     .GCLK (scan_gated)
   );
 
   // or of the three branches through inverters and a nand3
-  sky130_fd_sc_hd__clkinv_1 u_ch_inverter (
+  sky130_fd_sc_hd__clkinv_2 u_ch_inverter (
     .A (ch_gated),
     .Y (ch_gated_n)
   );
 
-  sky130_fd_sc_hd__clkinv_1 u_ref_inverter (
+  sky130_fd_sc_hd__clkinv_2 u_ref_inverter (
     .A (ref_gated),
     .Y (ref_gated_n)
   );
 
-  sky130_fd_sc_hd__clkinv_1 u_scan_inverter (
+  sky130_fd_sc_hd__clkinv_2 u_scan_inverter (
     .A (scan_gated),
     .Y (scan_gated_n)
   );
 
-  sky130_fd_sc_hd__nand3_2 u_combine (
+  sky130_fd_sc_hd__nand3_4 u_combine (
     .A (ch_gated_n),
     .B (ref_gated_n),
     .C (scan_gated_n),
