@@ -213,13 +213,14 @@ least eight registers that share a load enable its own latch-based clock gate
 
 The flow builds the trees from placement instead of with the tree builder.
 Each register clock gate is copied until every copy drives at most ten
-registers within 80 um, and the other registers are grouped in the same way
-under leaf buffers of up to twenty. Above the gates and leaf buffers, levels
-of clkinv_16 come in pairs, each net within an estimated 0.3 pF, and clock
-buffers beside the root drive the top level. An inverter takes half a
-buffer's delay at the slow corner, which keeps the insertion within its
-3.5 ns. Delay cells in front of the early branches and leaf groups then
-bring the skew within its limit.
+registers within 80 um, and the other registers and the macro clock pins are
+grouped in the same way under leaf buffers of up to twenty. Above the gates
+and leaf buffers, levels of clkinv_16 come in pairs, each net within an
+estimated 0.3 pF, and clock buffers beside the root drive the top level. An
+inverter takes half a buffer's delay at the slow corner. Delay cells in front
+of the earlier branches bring their latest sinks to the slowest branch's, and
+delay cells in front of the early leaf groups then bring the skew within its
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +333,16 @@ new arrangement. Turning one trajectory macro and moving one window macro to
 the north row balances the two rows at about 1,590 um, which frees the width.
 The turned macro leaves a gap of 53.6 um under ``u_window[2]`` at the east end
 of the band, which carries only routing and is covered by a placement blockage.
+
+The turn puts the port-0 pins of ``u_trajectory[2]`` on its west edge, where
+each is a met4 stub 1.06 um deep in a strip of 0.62 um that holds none of the
+macro's met3 and met4 obstructions. Met4 is the top signal layer and runs
+along that edge, so the router can reach the pins only on met4, and a wire
+along the strip cannot keep its spacing to the obstructions. The macro
+therefore stands 0.78 um west of the core's east edge, which puts a met4 track
+0.10 um inside its west edge, and 0.15 um above the core's bottom, which
+centres its pins on met3 tracks. Met4 blockages fill the strip between the
+pins. The floorplan check counts this macro as flush within one routing pitch.
 
 The band holds the logic in data-flow order from the west edge: stream FIFOs,
 ports and unpacker beside the west pins, the forward loop, the output stage,

@@ -268,24 +268,10 @@ proc build_tree {net} {
 set branches [list {*}$splits [$block findInst u_load_gate/u_cell] [$block findInst u_backward_gate/u_cell] \
   [$block findInst u_output_gate/u_cell]]
 foreach inst $splits {
-  if {[string match clock_ungated* [$inst getName]]} {
-    build_tree [output_net $inst]
-  }
+  build_tree [output_net $inst]
 }
 foreach name {u_load_gate/u_cell u_backward_gate/u_cell u_output_gate/u_cell u_bm_clock/u_combine u_cfg_clock/u_combine} {
   build_tree [output_net [$block findInst $name]]
-}
-
-# macro clock buffers
-# Each macro's clock pin gets a buffer of its own beside it, because the
-# six pins lie up to 700 um apart.
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm clk0]
-  if {![[$inst getMaster] isBlock] || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  set box [$pin getBBox]
-  insert_buffer -load_pins [list [sta::find_pin [$pin getName]]] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
-    -buffer_name clock_macro -net_name clk_macro \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
 # A branch buffer stands at the middle of its loads, which can lie over a
@@ -324,10 +310,9 @@ proc arrivals {iterms} {
   lsort -real [lmap iterm $iterms { get_property [sta::find_pin [$iterm getName]] arrival_max_rise }]
 }
 
-# midpoint of the latest arrivals under a branch, at the slow corner
-proc center {inst} {
-  set arrivals [arrivals [concat {*}[sink_groups $inst]]]
-  expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}
+# latest arrival under a branch, at the slow corner
+proc latest {inst} {
+  lindex [arrivals [concat {*}[sink_groups $inst]]] end
 }
 
 proc mean {iterms} {
@@ -336,16 +321,18 @@ proc mean {iterms} {
 }
 
 # branch balance
-# Delay cells go in front of the earlier branches until their midpoints come
-# within the tolerance of the latest one.
+# Delay cells go in front of the earlier branches until their latest sinks
+# come within the tolerance of the latest branch's. Lining up the latest
+# rather than the middle keeps the insertion at that of the slowest branch,
+# and the leaf balance below then lifts the early groups.
 source [file join [file dirname [info script]] clock_delay.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [tcl::mathfunc::max {*}[lmap inst $branches { center $inst }]]
+set target [tcl::mathfunc::max {*}[lmap inst $branches { latest $inst }]]
 foreach inst $branches {
   set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-  balance [list $input] $target [list center $inst]
-  puts [format "clock tree: %s branch centred at %.3f ns, target %.3f ns" [$inst getName] [center $inst] $target]
+  balance [list $input] $target [list latest $inst]
+  puts [format "clock tree: %s branch latest at %.3f ns, target %.3f ns" [$inst getName] [latest $inst] $target]
 }
 
 # leaf balance

@@ -147,10 +147,15 @@ set met4_half [expr {0.5 * [$met4 getWidth] / $dbu}]
 set met4_clear [expr {$met4_half + double([$met4 getSpacing]) / $dbu}]
 # the platform's track grid, which make_tracks lays after the outline
 set tracks [open $::env(PLATFORM_DIR)/make_tracks.tcl]
-if {![regexp -line {^make_tracks met4 -x_offset (\S+) -x_pitch (\S+)} [read $tracks] - met4_offset met4_pitch]} {
+set track_lines [read $tracks]
+close $tracks
+if {![regexp -line {^make_tracks met4 -x_offset (\S+) -x_pitch (\S+)} $track_lines - met4_offset met4_pitch]} {
   error "no met4 tracks in the platform's make_tracks.tcl"
 }
-close $tracks
+if {![regexp -line {^make_tracks met3 .*-y_offset (\S+) -y_pitch (\S+)} $track_lines - met3_offset met3_pitch]} {
+  error "no met3 tracks in the platform's make_tracks.tcl"
+}
+
 proc track_gap {x side} {
   # distance from an upright edge to the nearest met4 track outside it
   set pitch $::met4_pitch
@@ -212,6 +217,21 @@ set die_height [expr {$core_top + $core_y}]
 # each row's spare width is shared by its two channels, with the middle
 # macro on the site grid
 set columns [macro_columns $core_width]
+
+# The turn puts the port-0 pins of u_trajectory[2] on its west edge. Each is
+# a met4 stub 1.06 um long in a strip 0.62 um deep that holds none of the
+# macro's met3 and met4 obstructions, and met4 is the top signal layer, so
+# the router reaches them on met4 only. With the met4 track 0.24 um inside
+# the edge its wires and via3 pads ran along the strip 0.19 to 0.23 um from
+# the obstructions (0.3 um, and 0.4 um to wide metal, apply). The macro
+# therefore stands west of the core edge by as much as puts a met4 track
+# 0.10 um inside its west edge, where a via3 on the pin keeps its spacing.
+# The core keeps the width that the check above gives with the macro flush.
+set pin_track_inset 0.10
+set x [dict get $columns trajectory2]
+set track [expr {$met4_offset + floor(($x + $pin_track_inset - $met4_offset) / $met4_pitch + 1e-9) * $met4_pitch}]
+dict set columns trajectory2 [expr {$track - $pin_track_inset}]
+
 set channels {}
 foreach row [list $north $south] {
   lassign $row west - middle - east -
@@ -250,7 +270,18 @@ place_slot window2 [expr {$core_right - [width_of window2]}] [expr {$core_top - 
 # south row, flush with the core bottom
 place_slot window0 $core_x $core_y
 place_slot trajectory1 [expr {$core_x + [width_of window0] + $south_west}] $core_y
-place_slot trajectory2 [expr {$core_right - [width_of trajectory2]}] $core_y
+place_slot trajectory2 [dict get $columns trajectory2] $core_y
+
+# The turned macro is raised until its west-edge pins are centred on met3
+# tracks, as the router's met4 stubs into them run on those tracks. Its
+# port-0 pins share one offset from that grid.
+set pin [[[dict get $macros trajectory2] findITerm {din0[0]}] getBBox]
+set lift [expr {fmod($met3_offset - 0.5 * ([$pin yMin] + [$pin yMax]) / $dbu, $met3_pitch)}]
+if {$lift < 0} {
+  set lift [expr {$lift + $met3_pitch}]
+}
+[dict get $macros trajectory2] setPlacementStatus PLACED
+place_slot trajectory2 [dict get $columns trajectory2] [expr {$core_y + $lift}]
 
 # keep-outs
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -258,6 +289,26 @@ dict for {name inst} $macros {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# met4 blockages fill the strip between the turned macro's west edge and its
+# met4 obstructions, over the obstructions' spans, so that no wire runs along
+# the strip from one pin to the next
+set turned [dict get $macros trajectory2]
+set transform [$turned getTransform]
+set west_edge [[$turned getBBox] xMin]
+foreach obstruction [[$turned getMaster] getObstructions] {
+  if {[$obstruction getTechLayer] ne $met4} continue
+  set corners [list [odb::new_Point [$obstruction xMin] [$obstruction yMin]] \
+    [odb::new_Point [$obstruction xMax] [$obstruction yMax]]]
+  foreach corner $corners {
+    $transform apply $corner
+  }
+  set x_low [tcl::mathfunc::min {*}[lmap corner $corners { $corner x }]]
+  lassign [lsort -integer [lmap corner $corners { $corner y }]] y_low y_high
+  if {$x_low > $west_edge && $x_low < $west_edge + 2 * $dbu} {
+    odb::dbObstruction_create $block $met4 $west_edge $y_low $x_low $y_high
+  }
+}
 
 # The channels take logic, as the plan has the loops reach across them,
 # but soft blockages keep each channel's mouth, the part nearest the band,

@@ -61,6 +61,10 @@ item "aspect ratio" [expr {$aspect >= $::env(ASPECT_RATIO_MIN) && $aspect <= $::
 
 # macro rows
 set grid [$tech getManufacturingGrid]
+set pitch_x [[$block findTrackGrid [$tech findLayer met4]] getGridX]
+set pitch_x [expr {[lindex $pitch_x 1] - [lindex $pitch_x 0]}]
+set pitch_y [[$block findTrackGrid [$tech findLayer met3]] getGridY]
+set pitch_y [expr {[lindex $pitch_y 1] - [lindex $pitch_y 0]}]
 set gaps {}
 dict for {row expected} $rows {
   set previous ""
@@ -72,6 +76,13 @@ dict for {row expected} $rows {
     set inst [dict get $macros $name]
     set box [$inst getBBox]
     set flush [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    # The turned macro stands off the core's bottom and east edges by less
+    # than a routing pitch, which puts its west-edge pins on the met3 and
+    # met4 tracks, so it counts as flush within one pitch.
+    if {$orient eq "R270"} {
+      set flush [expr {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $pitch_y &&
+                       [$box xMax] <= [$core xMax] && [$core xMax] - [$box xMax] < $pitch_x}]
+    }
     set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
     item "macro $name" [expr {[$inst getOrient] eq $orient && $flush && $on_grid && [$inst isFixed]}] \
       "[$inst getOrient] (designed $orient), $row row, [expr {$flush ? "flush" : "not flush"}] with the core edge, [expr {$on_grid ? "on" : "off"}] the grid, [$inst getPlacementStatus]"
@@ -102,8 +113,10 @@ dict for {row expected} $rows {
   }
   set first [dict get $macros [lindex $expected 0]]
   set last [dict get $macros [lindex $expected end-1]]
-  item "$row row ends" [expr {[[$first getBBox] xMin] == [$core xMin] && [[$last getBBox] xMax] == [$core xMax]}] \
-    "flush with the core's west and east edges"
+  set east_gap [expr {[$core xMax] - [[$last getBBox] xMax]}]
+  set east_flush [expr {[$last getOrient] eq "R270" ? $east_gap >= 0 && $east_gap < $pitch_x : $east_gap == 0}]
+  item "$row row ends" [expr {[[$first getBBox] xMin] == [$core xMin] && $east_flush}] \
+    [format "flush with the core's west edge, %.2f um from its east edge" [um $east_gap]]
 }
 
 # channels, and the band at the east end between the north row and the
@@ -146,15 +159,26 @@ if {$tracks eq "NULL" || [llength [$tracks getGridX]] == 0} {
   dict for {name inst} $macros {
     set box [$inst getBBox]
     set trapped {}
+    set excepted {}
     foreach x $grid_x {
       foreach side {west east} gap [list [expr {[$box xMin] - $x}] [expr {$x - [$box xMax]}]] {
         if {$gap > $half && $gap < $clear} {
-          lappend trapped [format "%s %.2f um" $side [um $gap]]
+          # The turned macro's west-edge pins fix its offset, which leaves a
+          # track just beyond its east edge in the sliver before the core
+          # edge, where only the tie-offs of its port-1 pins run.
+          if {$side eq "east" && [$inst getOrient] eq "R270" && [$core xMax] - [$box xMax] < $pitch_x} {
+            lappend excepted [format "%s %.2f um" $side [um $gap]]
+          } else {
+            lappend trapped [format "%s %.2f um" $side [um $gap]]
+          }
         }
       }
     }
-    item "met4 tracks beside $name" [expr {[llength $trapped] == 0}] \
-      [expr {[llength $trapped] ? "track within [format %.2f [um $clear]] um outside the edge: $trapped" : "no track within [format %.2f [um $clear]] um outside an upright edge"}]
+    set detail [expr {[llength $trapped] ? "track within [format %.2f [um $clear]] um outside the edge: $trapped" : "no track within [format %.2f [um $clear]] um outside an upright edge"}]
+    if {[llength $excepted]} {
+      append detail ", excepted in the east sliver: $excepted"
+    }
+    item "met4 tracks beside $name" [expr {[llength $trapped] == 0}] $detail
   }
 }
 
