@@ -370,6 +370,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] constraints.tcl]
 estimate_parasitics -placement
 
+# The gate copies hang on their gate's enable and scan enable nets, which
+# now reach across each gate's whole group, so those nets are repaired here.
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+
 # timing repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -8,9 +8,9 @@ foreach sram {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 }
 
-# the tree builder names its buffers clkbuf_*, and once they exist the SDC
-# propagates the clocks
-set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+# the clock tree stage names the buffers beside its roots clock_drive_*,
+# and once they exist the SDC propagates the clocks
+set ::clock_tree_built [expr {[llength [get_cells -quiet clock_drive_*]] > 0}]
 read_sdc $here/../../constraints/fast_retry.sdc
 
 # parasitics
