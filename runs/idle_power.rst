@@ -167,3 +167,25 @@ three release orders, the clock mux simulation and the model's own checks
 pass on commit 8973b6f. The final database with extracted parasitics, which
 gave 20.9% on commit 8ea7f20, has not been rerun, nor have the scan flush,
 the gate-level runs or the clock report on the new netlist.
+
+The tree built from placement
+-----------------------------
+
+The tree of commit 5cffde0 copies every register clock gate until each copy
+drives at most ten registers, and the copies on the always-running branches
+toggle in idle: 301 gates and copies on the ungated branch and 111 on clk_bm
+on the final database. With that tree the final database of the
+clean-checkout run gives
+
+::
+
+    full load     29.258 mW over 513.9 us
+    idle          5.969 mW over 100.0 us
+    ratio         20.4% (limit 15%)
+    IDLE FAIL
+
+with the clocks propagated (script of commit 1a5cd65; the run's own script,
+which took the new tree for none, gave 20.6% with ideal clocks). The gating
+above still holds the registers, but the copies and the tree that reaches
+them take back what it saved (record "Third pass: a tree built from
+placement, the turned macro on the tracks, idle gating").

@@ -180,6 +180,36 @@ adjustments. Area is the core.
      -
      - 1,776.52 x 1,183.20 (1.501:1)
      - Idle power against full load
+   * - tree from placement, on the placed database of 8ea7f20 (trial)
+     - fd2c5ad
+     - detailed route
+     - +0.23 (global route)
+     - 0
+     - +0.05 (global route)
+     - 15
+     - 105 router markers
+     - 1,775.60 x 1,183.20 (1.501:1)
+     - Third pass: a tree built from placement, the turned macro on the tracks, idle gating
+   * - clean checkout, stopped after detailed route to free the machine
+     - fd2c5ad
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 102 router markers
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Third pass: a tree built from placement, the turned macro on the tracks, idle gating
+   * - clean checkout, third pass
+     - 5cffde0
+     - GDS and full sign-off
+     - -0.145
+     - -0.145
+     - +0.060
+     - 13
+     - 0 (DRC deck), 3 router markers
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Third pass: a tree built from placement, the turned macro on the tracks, idle gating
 
 RTL freeze
 ----------
@@ -212,3 +242,8 @@ The idle-power report gave the first such reason. Commits 4f72399, 12e51a6
 and 8973b6f change the sequencer and the ring node so that three register
 groups stop while idle, with no change at the ports (record "Idle power
 against full load").
+
+The clock report's insertion miss gave the second. Commit fd2c5ad gives the
+clock mux dlclkp_2, clkinv_2 and nand3_4 in place of dlclkp_1, clkinv_1 and
+nand3_2, with the same function (record "Third pass: a tree built from
+placement, the turned macro on the tracks, idle gating").

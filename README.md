@@ -9,37 +9,40 @@ sky130hd with six OpenRAM macros, and it carries scan.
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of commit 8ea7f20 (`make picture`). The
+The picture is the final database of commit 5cffde0 (`make picture`). The
 design is **not signed off**. `make signoff` ran from a clean checkout of
-commit 8ea7f20 to a routed, filled GDS and the whole sign-off in all three
+commit 5cffde0 to a routed, filled GDS and the whole sign-off in all three
 modes, and every miss stands in `signoff/pending` with its figure, so that
 the list is the closure work.
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` run of commit 8ea7f20
-(record "Second pass: clean-checkout runs, pin-face blockages and the clock
-report") unless a row names another run.
+Figures come from the clean-checkout `make signoff` run of commit 5cffde0
+(record "Third pass: a tree built from placement, the turned macro on the
+tracks, idle gating") unless a row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, 40,000-sample sector | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | sign-off bench |
-| Cells, planned size | about 35,000 | 33,958 synthesized (with register clock gates) | sign-off size |
-| Outline | about 1.5:1 | 1.501:1, core 1,775.60 x 1,183.20 um | floorplan |
-| Starting utilization | 45% | 44.95% of the scan netlist, 39.62% before scan | floorplan |
-| Setup, slow corner, final | not negative | -0.236 ns, one endpoint in fast_retry (misses) | sign-off slack |
-| Hold, all modes and corners, final | not negative | -0.169 ns in scan_shift, 6 to 35 endpoints; fast_retry and background_retry pass (misses) | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.387 ns core on the tree; 1.163 ns core (misses), 0.310 ns clk_bm, 0.252 ns clk_cfg routed | clock report |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 5.12 ns on the tree; 6.05 ns (clk_ch), 6.00 ns (clk_ref) routed (misses) | clock report |
+| Cells, planned size | about 35,000 | 34,005 synthesized (with register clock gates) | sign-off size |
+| Outline | about 1.5:1 | 1.501:1, core 1,776.52 x 1,183.20 um | floorplan |
+| Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
+| Setup, slow corner, final | not negative | -0.145 ns, one endpoint through an SRAM in fast_retry (misses) | sign-off slack |
+| Hold, all modes and corners, final | not negative | +0.060 ns | sign-off slack |
+| Skew per domain, slow corner | at most 0.6 ns | 0.330 ns core on the tree; 0.486 ns core, 0.243 ns clk_bm, 0.229 ns clk_cfg routed | clock report |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.516 and 3.548 ns on the tree; 3.684 ns (clk_ch), 3.702 ns (clk_ref) routed (misses) | clock report |
+| Clock slew at the clock pins, typical | at most 150 ps | 404 of 5,408 pins over, worst 191.6 ps (misses) | sign-off clocks |
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns | 6.000 ns shortest in RTL and on the final netlist, zero-delay | mux simulation |
 | Scan flush | every chain | 8 chains, no mismatch | scan check |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
-| Idle power, estimate | at most 15% of full load | 20.9% with extracted parasitics (misses) | idle power |
+| Idle power, estimate | at most 15% of full load | 20.4% with extracted parasitics and propagated clocks (misses); 10.6% on the tree database of commit 8973b6f, built with the earlier tree | idle power |
 | Static IR drop, estimate | at most 2% per rail | 0.03% | sign-off ir |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
-| Router and DRC markers | none | 103 router markers, 19 DRC markers, 3 shorts (misses) | sign-off routing, drc, lvs |
-| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass, 7 open, with the misses in `signoff/pending` | sign-off |
+| Router, DRC and LVS | clean | 3 router markers (misses), DRC deck clean, LVS clean | sign-off routing, drc, lvs |
+| Antenna | no net over the ratio | 116 nets over (misses) | sign-off antenna |
+| Slew, capacitance | within the limits | 967 scan-enable pins over 1 ns at ss (misses), no capacitance miss | sign-off electrical |
+| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, 5 open (routing, antenna, slack, clocks, electrical), with the misses in `signoff/pending` | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view only, so they are estimates.
@@ -52,39 +55,37 @@ self-checking testbench with the sign-off's design, bench, coverage and
 mutant checks passing, the clock mux simulation in RTL and on the final
 netlist, the four-state reset check, constraints for the three modes, and the
 flow from RTL to GDS: synthesis with register clock gates, floorplan sized
-from the scan netlist, scan replacement and stitching (eight chains, flushed
-on the final database), the clock tree, global and detailed routing, fill and
-GDS. `make signoff` builds all of it from a clean checkout in about 80
-minutes at eight threads and runs the whole sign-off on one layout in
-`fast_retry`, `background_retry` and `scan_shift` at the slow and fast
-corners, and the project's own checks. RTL freeze is declared (Runs, section
-RTL freeze): the RTL is that of commit 0c110c1 with the idle-power changes
-of commit 8973b6f.
+from the scan netlist with the turned macro on the routing tracks, scan
+replacement and stitching (eight chains, flushed on the final database),
+clock trees built from placement, global and detailed routing, fill and GDS.
+`make signoff` builds all of it from a clean checkout in about 75 minutes at
+eight threads and runs the whole sign-off on one layout in `fast_retry`,
+`background_retry` and `scan_shift` at the slow and fast corners, and the
+project's own checks. Hold in every mode, DRC, LVS and core skew now pass.
+RTL freeze is declared (Runs, section RTL freeze): the RTL is that of commit
+0c110c1 with the idle-power changes of commit 8973b6f and the clock mux cell
+sizes of commit fd2c5ad.
 
 Open, each with its figure in `signoff/pending`:
 
-- routing, DRC and LVS markers, nearly all at the west edge of the turned
-  `u_trajectory[2]`, 0.39 to 0.62 um inside the macro, where the router
-  reaches the port-0 pins that the turn put on that edge with met4 across its
-  own direction; the fix is a floorplan without that turn;
-- antenna nets, one setup endpoint, hold in scan shift, and slew and
-  capacitance pins over their limits. The ECO stage that would repair them on
-  the routed database (`make eco`) stalls at about 5,000 router markers and
-  stops on a pin without access (DRT-1231), so it is not ahead of the
-  finishing stage;
-- clock insertion, far over 3.5 ns, core skew, and clock slew at typical:
-  they need another tree, with the register clock gates high in it;
-- idle power on the final database, 20.9% in the last full run. The RTL of
-  commit 8973b6f gates three more register groups and brings the tree
-  database from 21.4% to 10.6% (record "Idle power against full load"), but
-  the final database has not been rebuilt with it.
+- clock insertion, 0.18 to 0.20 ns over 3.5 ns routed, and clock slew at the
+  typical corner on the nets of the register clock gate copies;
+- idle power: the gate copies on the always-running branches toggle in idle;
+- the 967 scan-enable pins of the gate copies over the slew limit, which
+  commit 1a5cd65 repairs at the tree stage (not yet in a full run);
+- one setup endpoint through an SRAM's read port, antenna nets (59 of the 116
+  into SRAM pins), and three router markers at the turned macro's east edge.
+  The ECO stage that would repair them on the routed database (`make eco`)
+  is not ahead of the finishing stage.
 
 Known weaknesses of the project's own checks: the mux simulation on the
 netlist has no back-annotated delays, runs about 50,000 core cycles and does
 not check done_irq, stalls or the ring; the idle-power figure uses the
-typical corner and leaves glitches out. Before commit 8ecaeba the clock report
-timed the routed database with its extraction read from memory, which put the
-core clock 1.4 ns early; it now reads the extraction back from a SPEF file.
+typical corner and leaves glitches out. Before commit 1a5cd65 the idle-power
+script took the tree to exist only where the tree builder's cells stood, so
+it timed the trees of commits fd2c5ad and 5cffde0 with ideal clocks. The
+floorplan check counts the turned macro flush within one routing pitch and
+excepts one met4 track beyond its east edge (Plan, section Floorplan).
 
 ## Using the repository
 
