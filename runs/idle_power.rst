@@ -189,3 +189,6 @@ which took the new tree for none, gave 20.6% with ideal clocks). The gating
 above still holds the registers, but the copies and the tree that reaches
 them take back what it saved (record "Third pass: a tree built from
 placement, the turned macro on the tracks, idle gating").
+
+The clean-checkout run of commit 1a5cd65, whose script sees the tree, gives
+20.4% as well (29.296 mW full load, 5.973 mW idle).

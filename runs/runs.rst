@@ -210,6 +210,16 @@ adjustments. Area is the core.
      - 0 (DRC deck), 3 router markers
      - 1,776.52 x 1,183.20 (1.501:1)
      - Third pass: a tree built from placement, the turned macro on the tracks, idle gating
+   * - clean checkout, gate copies' nets repaired
+     - 1a5cd65
+     - GDS and full sign-off
+     - -0.053
+     - -0.099
+     - +0.062
+     - 19
+     - 0 (DRC deck), 3 router markers
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Third pass: a tree built from placement, the turned macro on the tracks, idle gating
 
 RTL freeze
 ----------

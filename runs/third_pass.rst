@@ -191,7 +191,8 @@ same checkout gave
 
     SIGNOFF OPEN retime_engine (not signed off): 23 passed; open: routing, antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and wrote ``runs/signoff.csv``. The figures against the second pass:
+and wrote ``runs/signoff.csv`` (commit 6de393c; the next run's figures have
+since replaced them). The figures against the second pass:
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,81 @@ builder's cells and so timed the new tree with ideal clocks (20.6% in the
 run); the script of commit 1a5cd65 on the same database, with the clocks
 propagated, gives 20.4%. The insertion misses by 0.18 to 0.20 ns routed, of
 which routing adds about 0.17 ns over the tree database.
+
+Clean-checkout run with the copies' nets repaired
+-------------------------------------------------
+
+Commit 1a5cd65 repairs the copies' enable and scan-enable nets at the tree
+stage and lets the idle-power script see the new tree. ``make signoff`` from a
+fresh clone of it took 68 minutes, with 39 in detailed routing (markers
+31,438, 6,826 at iteration 3, 565 at 6, 207 at 9, 37 at 11, 3 from 16 on).
+With ``signoff/pending`` rewritten for it, its sign-off is the one that the
+README cites, and ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 5cffde0
+     - 1a5cd65
+   * - setup, ss, fast_retry
+     - -0.145 ns, one endpoint
+     - -0.053 ns, two endpoints (0.099 ns in all)
+   * - hold, every mode and corner
+     - +0.060 ns
+     - +0.062 ns
+   * - router markers, DRC deck, LVS
+     - 3, clean, clean
+     - 3, clean, clean
+   * - antenna nets
+     - 116
+     - 109
+   * - pins over the 1 ns slew limit at ss
+     - 967, scan-enable pins of the copies
+     - 903, on long nets with antenna diodes (worst 1.55 ns, ten diodes on u_sequencer/net3281)
+   * - pins over their capacitance limit
+     - 0
+     - 2 SRAM outputs, u_trajectory[1] dout0[12] at 309 fF
+   * - clock pins over 150 ps at tt
+     - 404
+     - 411
+   * - insertion, clk_ch and clk_ref
+     - 3.684 and 3.702 ns
+     - 3.759 and 3.785 ns
+   * - core skew
+     - 0.486 ns
+     - 0.581 ns
+   * - idle power (estimate, clocks propagated)
+     - 20.4%
+     - 20.4%
+
+The repair cleared the scan-enable pins and raised the tree stage's setup
+slack from +0.25 to +2.31 ns, but the routed result moved elsewhere: the net
+from u_trajectory[1] dout0[12] to its read-data register has only those two
+pins and still carries 309 fF, so its route runs long, and it holds the two
+setup endpoints and the worst antenna ratio (3,733). The slew misses now sit
+on nets where the global route's antenna repair put up to ten diodes. Routing
+adds 0.24 ns of insertion and 0.25 ns of core skew over the tree database in
+this run, against 0.17 and 0.16 ns in the last, so the skew has little room
+left under its limit. None of these was tuned further in this pass.
+
+ECO trial
+---------
+
+The ECO stage stalled in the second pass at about 5,000 markers, with the
+new wires routed between the kept ones. As a trial, the stage was run with
+every net's wires destroyed after the repairs, so that the router worked
+from the guides alone, with 20 iterations and one antenna round. On the
+routed database of commit fd2c5ad (the earlier floorplan, 102 markers) it
+took 83 minutes on a shared machine:
+
+::
+
+    eco before: setup -0.115 ns, hold -0.014 ns, slew violations 857, capacitance violations 5
+    [INFO ANT-0002] Found 17 net violations.
+    eco after: setup 0.230 ns, hold 0.041 ns, slew violations 706, capacitance violations 1
+
+The antenna nets fell from 121 to 17 and setup was met, but the antenna
+round's diodes left 313 router markers against 102, so the change was not
+kept and the stage stays outside the chain. The slew counts are the flow's
+own, with the SRAM pins held to their Liberty limit of 0.04 ns.

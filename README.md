@@ -9,15 +9,15 @@ sky130hd with six OpenRAM macros, and it carries scan.
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of commit 5cffde0 (`make picture`). The
+The picture is the final database of commit 1a5cd65 (`make picture`). The
 design is **not signed off**. `make signoff` ran from a clean checkout of
-commit 5cffde0 to a routed, filled GDS and the whole sign-off in all three
+commit 1a5cd65 to a routed, filled GDS and the whole sign-off in all three
 modes, and every miss stands in `signoff/pending` with its figure, so that
 the list is the closure work.
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` run of commit 5cffde0
+Figures come from the clean-checkout `make signoff` run of commit 1a5cd65
 (record "Third pass: a tree built from placement, the turned macro on the
 tracks, idle gating") unless a row names another run.
 
@@ -27,11 +27,11 @@ tracks, idle gating") unless a row names another run.
 | Cells, planned size | about 35,000 | 34,005 synthesized (with register clock gates) | sign-off size |
 | Outline | about 1.5:1 | 1.501:1, core 1,776.52 x 1,183.20 um | floorplan |
 | Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
-| Setup, slow corner, final | not negative | -0.145 ns, one endpoint through an SRAM in fast_retry (misses) | sign-off slack |
-| Hold, all modes and corners, final | not negative | +0.060 ns | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.330 ns core on the tree; 0.486 ns core, 0.243 ns clk_bm, 0.229 ns clk_cfg routed | clock report |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.516 and 3.548 ns on the tree; 3.684 ns (clk_ch), 3.702 ns (clk_ref) routed (misses) | clock report |
-| Clock slew at the clock pins, typical | at most 150 ps | 404 of 5,408 pins over, worst 191.6 ps (misses) | sign-off clocks |
+| Setup, slow corner, final | not negative | -0.053 ns, two endpoints through an SRAM in fast_retry (misses) | sign-off slack |
+| Hold, all modes and corners, final | not negative | +0.062 ns | sign-off slack |
+| Skew per domain, slow corner | at most 0.6 ns | 0.333 ns core on the tree; 0.581 ns core, 0.237 ns clk_bm, 0.228 ns clk_cfg routed | clock report |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.522 and 3.554 ns on the tree; 3.759 ns (clk_ch), 3.785 ns (clk_ref) routed (misses) | clock report |
+| Clock slew at the clock pins, typical | at most 150 ps | 411 of 5,408 pins over, worst 191.3 ps (misses) | sign-off clocks |
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns | 6.000 ns shortest in RTL and on the final netlist, zero-delay | mux simulation |
 | Scan flush | every chain | 8 chains, no mismatch | scan check |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
@@ -40,8 +40,8 @@ tracks, idle gating") unless a row names another run.
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
 | Router, DRC and LVS | clean | 3 router markers (misses), DRC deck clean, LVS clean | sign-off routing, drc, lvs |
-| Antenna | no net over the ratio | 116 nets over (misses) | sign-off antenna |
-| Slew, capacitance | within the limits | 967 scan-enable pins over 1 ns at ss (misses), no capacitance miss | sign-off electrical |
+| Antenna | no net over the ratio | 109 nets over (misses) | sign-off antenna |
+| Slew, capacitance | within the limits | 903 pins over 1 ns at ss on nets with antenna diodes, 2 SRAM output pins over their capacitance limit (misses) | sign-off electrical |
 | Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, 5 open (routing, antenna, slack, clocks, electrical), with the misses in `signoff/pending` | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
@@ -58,7 +58,7 @@ flow from RTL to GDS: synthesis with register clock gates, floorplan sized
 from the scan netlist with the turned macro on the routing tracks, scan
 replacement and stitching (eight chains, flushed on the final database),
 clock trees built from placement, global and detailed routing, fill and GDS.
-`make signoff` builds all of it from a clean checkout in about 75 minutes at
+`make signoff` builds all of it from a clean checkout in about 70 minutes at
 eight threads and runs the whole sign-off on one layout in `fast_retry`,
 `background_retry` and `scan_shift` at the slow and fast corners, and the
 project's own checks. Hold in every mode, DRC, LVS and core skew now pass.
@@ -68,15 +68,16 @@ sizes of commit fd2c5ad.
 
 Open, each with its figure in `signoff/pending`:
 
-- clock insertion, 0.18 to 0.20 ns over 3.5 ns routed, and clock slew at the
-  typical corner on the nets of the register clock gate copies;
+- clock insertion, 0.26 to 0.29 ns over 3.5 ns routed, with core skew at
+  0.581 ns close to its 0.6 ns limit, and clock slew at the typical corner on
+  the nets of the register clock gate copies;
 - idle power: the gate copies on the always-running branches toggle in idle;
-- the 967 scan-enable pins of the gate copies over the slew limit, which
-  commit 1a5cd65 repairs at the tree stage (not yet in a full run);
-- one setup endpoint through an SRAM's read port, antenna nets (59 of the 116
-  into SRAM pins), and three router markers at the turned macro's east edge.
-  The ECO stage that would repair them on the routed database (`make eco`)
-  is not ahead of the finishing stage.
+- slew on long nets that carry antenna diodes, and two SRAM output pins over
+  their capacitance limit, one of them (u_trajectory[1] dout0[12]) on a long
+  route that also holds the two setup endpoints and the worst antenna ratio;
+- antenna nets (56 of the 109 into SRAM pins) and three router markers at the
+  turned macro's east edge. The ECO stage that would repair them on the
+  routed database (`make eco`) is not ahead of the finishing stage.
 
 Known weaknesses of the project's own checks: the mux simulation on the
 netlist has no back-annotated delays, runs about 50,000 core cycles and does
