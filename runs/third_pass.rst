@@ -179,8 +179,6 @@ router's markers by iteration:
      - 144
      - 103
 
-.. image:: routed.png
-
 The three markers left are met4 spacing at the turned macro's east edge, in
 the 0.78 um sliver, on the tie-off nets of its port-1 pins. The shorts, the
 DRC deck's 19 markers and the LVS shorts of the second pass are gone. With
@@ -270,7 +268,10 @@ stage and lets the idle-power script see the new tree. ``make signoff`` from a
 fresh clone of it took 68 minutes, with 39 in detailed routing (markers
 31,438, 6,826 at iteration 3, 565 at 6, 207 at 9, 37 at 11, 3 from 16 on).
 With ``signoff/pending`` rewritten for it, its sign-off is the one that the
-README cites, and ``runs/signoff.csv`` holds its figures.
+README cites, and ``runs/signoff.csv`` holds its figures. The picture is its
+final database.
+
+.. image:: routed.png
 
 .. list-table::
    :header-rows: 1
