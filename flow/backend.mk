@@ -72,10 +72,10 @@ $(BUILD)/global_route/$(DESIGN_NAME).odb: $(WORK)/stamps/global_route
 # a fixed thread count keeps the router's results repeatable
 export ROUTE_THREADS = 8
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
-export ANTENNA_ROUNDS = 2
+export ANTENNA_ROUNDS = 3
 export ANTENNA_MARGIN = 10
 export ROUTE_ITERATIONS = 20
-ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS ROUTE_ITERATIONS
+ROUTE_SETTINGS = FLOW_SDC ROUTE_THREADS ROUTE_ITERATIONS DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN
 
 .PHONY: route
 route: $(BUILD)/route/$(DESIGN_NAME).odb
@@ -87,8 +87,8 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
 	$(call stage,detail_route)
 
 # repairs on the routed database; not ahead of the finishing stage, because
-# its detailed route stalls at about 2,400 markers on the rerouted
-# scan-enable tree (record "ECO stage on the routed database")
+# its detailed route, in a session of its own, stalls at 2,400 to 2,700
+# markers (record "ECO stage on the routed database")
 export ECO_EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_REPAIR_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05

@@ -290,8 +290,12 @@ place_slot trajectory2 [dict get $columns trajectory2] [expr {$core_y + $lift}]
 # router took them along the pin strip from the inner track and onto the
 # outer one, 0.33 um from the macro's met4 obstructions where 0.4 um applies.
 # Every met4 track that near an upright macro edge therefore leaves the grid,
-# and one more is laid 0.10 um inside the turned macro's east edge, where a
-# via3 on each pin clears the macro's met3 obstruction 0.62 um deep.
+# and one more is laid inside the turned macro's east edge, where a via3 on
+# each pin clears the macro's met3 obstruction 0.62 um deep. At 0.10 um
+# inside, the stub that the router drew from addr1[1] ran 0.37 um from the
+# macro's met4 obstruction above the pin, where 0.4 um applies, in every
+# run, so the track stands 0.06 um inside and the stub 0.41 um away.
+set east_track_inset 0.06
 set met4_grid [$block findTrackGrid $met4]
 set columns_x {}
 set dropped {}
@@ -311,7 +315,7 @@ foreach x [$met4_grid getGridX] {
     lappend columns_x $x
   }
 }
-set added [expr {[[[dict get $macros trajectory2] getBBox] xMax] - round($pin_track_inset * $dbu)}]
+set added [expr {[[[dict get $macros trajectory2] getBBox] xMax] - round($east_track_inset * $dbu)}]
 set columns_x [lsort -integer -unique [concat $columns_x $added]]
 
 set rows_y [$met4_grid getGridY]

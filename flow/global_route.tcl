@@ -31,6 +31,92 @@ if {$trunk_nets == 0} {
   error "no clock trunk net found"
 }
 
+# SRAM port-0 nets
+# The cells on every SRAM port-0 net stand beside their pins (record "SRAM
+# pin nets and the turned macro's east edge"), and the floorplan check
+# bounds each such net at 50 um on the placed database. The routing cells
+# along a macro's pin face are partly covered by the macro, so the global
+# route counts little capacity there and sends some of these nets along
+# the face until it finds some: u_window[0] dout0[2], 31 um between its
+# pins, ran 945 um of guides in the run of commit dfb3d84, the repair then
+# put eleven buffers along that detour, and the net's 116.8 fF broke the
+# macro's 27.56 fF output limit at sign-off. The repairs therefore leave
+# these nets unbuffered, and each one that the global route detours gets
+# one guide per layer over the routing cells of its pins' box, from li1 to
+# the top routing layer, so that the detailed router, which sees the real
+# tracks beside the macro, takes it straight across. Their timing and
+# capacitance read from the detour until the detailed route.
+proc sram_port0_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[regexp {^(dout0|din0|addr0|wmask0|csb0|web0)} [[$iterm getMTerm] getName]]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc direct_guides {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set layers [list [$tech findLayer li1]]
+  for {set i 1} {$i <= [string index $::env(MAX_ROUTING_LAYER) end]} {incr i} {
+    lappend layers [$tech findLayer met$i]
+  }
+  set count 0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    set x_low [expr {int(floor(double([$box xMin]) / $step)) * $step}]
+    set y_low [expr {int(floor(double([$box yMin]) / $step)) * $step}]
+    set x_high [expr {int(ceil(double([$box xMax] + 1) / $step)) * $step}]
+    set y_high [expr {int(ceil(double([$box yMax] + 1) / $step)) * $step}]
+    # a net whose guides stay within two routing cells of its pins' box
+    # keeps them
+    set detour 0
+    foreach guide [$net getGuides] {
+      set g [$guide getBox]
+      if {[$g xMin] < $x_low - 2 * $step || [$g xMax] > $x_high + 2 * $step ||
+          [$g yMin] < $y_low - 2 * $step || [$g yMax] > $y_high + 2 * $step} {
+        set detour 1
+        break
+      }
+    }
+    if {!$detour} continue
+    $net clearGuides
+    set rect [odb::Rect]
+    $rect init $x_low $y_low $x_high $y_high
+    for {set i 0} {$i < [llength $layers]} {incr i} {
+      set via [lindex $layers [expr {$i + 1 < [llength $layers] ? $i + 1 : $i - 1}]]
+      set guide [odb::dbGuide_create $net [lindex $layers $i] $via $rect 0]
+      $guide setIsConnectedToTerm 1
+    }
+    puts [format "direct guides: %s, %.1f by %.1f um" [$net getName] \
+      [expr {($x_high - $x_low) / 1000.0}] [expr {($y_high - $y_low) / 1000.0}]]
+    incr count
+  }
+  return $count
+}
+
+# The antenna repair cannot add a diode to a net that is held, so the hold
+# is lifted around it.
+proc hold_nets {nets hold} {
+  foreach net $nets {
+    $net setDoNotTouch $hold
+  }
+}
+
+set sram_nets [sram_port0_nets]
+hold_nets $sram_nets 1
+puts "SRAM port-0 nets: [llength $sram_nets], left unbuffered"
+
 # routing resources
 # Less of met1 and met2 goes to the global route than their raw tracks, so
 # the guides leave room for pin access in the band's rows.
@@ -79,10 +165,8 @@ proc repair_setup_hold {report} {
 repair_setup_hold congestion_repair_timing.rpt
 
 # Buffer removal and legalization leave some nets long again, so the slew
-# repair runs once more. Its wire buffers on the detoured SRAM read-data
-# nets cost up to 1.9 ns of setup, which only buffer removal won back, so
-# the timing repair follows it again. The diodes go in after the last
-# buffer, so that no later repair lengthens a net that carries them.
+# repair runs once more. Its wire buffers on long data nets cost setup that
+# only buffer removal won back, so the timing repair follows it again.
 repair_slew congestion_repair_length.rpt
 repair_setup_hold congestion_repair_final.rpt
 
@@ -91,8 +175,26 @@ repair_setup_hold congestion_repair_final.rpt
 # The ratio margin leaves room for the detailed router's wires, and the
 # reroute allows the overflow at the turned macro's top edge, as the routes
 # above do.
+hold_nets $sram_nets 0
 repair_antennas $::env(DIODE_CELL) -iterations $::env(GLOBAL_ANTENNA_ROUNDS) \
   -ratio_margin $::env(GLOBAL_ANTENNA_MARGIN) -allow_congestion
+hold_nets $sram_nets 1
+
+# The antenna rounds move cells aside for about 1,400 diodes and route
+# their nets again, which left 114 slew pins at the end of this stage in
+# the run of commit dfb3d84 where the slew repair before them had left
+# none; u_splice/net2725 reached 0.44 pF. Slew and capacitance are
+# therefore repaired once more, and timing after them as above. A further
+# antenna round here put ten more diodes on the 940 um scan-in net of
+# chain 4 and took it back over the slew limit, so what the buffers leave
+# goes to the detailed route's own antenna rounds. The reroute after the
+# timing repair still left that net at 1.04 ns, and a fresh global route
+# of the same database showed it, so the slew repair runs a last time. The
+# setup slack here is 1.9 ns outside the held SRAM nets.
+repair_slew congestion_repair_antennas.rpt
+repair_setup_hold congestion_repair_antennas_timing.rpt
+repair_slew congestion_repair_last.rpt
+hold_nets $sram_nets 0
 
 check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
 
@@ -103,5 +205,7 @@ puts "global route: slew violations [sta::max_slew_violation_count],\
 source [file join [file dirname [info script]] report.tcl]
 report_worst_slack -min
 report_tns -min
+
+puts "direct guides: [direct_guides $sram_nets] SRAM pin nets"
 
 write_db $::env(BUILD_DIR)/global_route/$::env(DESIGN_NAME).odb
