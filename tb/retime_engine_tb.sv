@@ -44,9 +44,9 @@ module retime_engine_tb;
   logic        clk_ch = 1'b0;
   logic        clk_ref = 1'b0;
   logic        rate_select = 1'b0;
-  logic        core_reset_n = 1'b0;
+  logic        core_reset_n = 1'b1;
   logic        clk_bm = 1'b0;
-  logic        bm_reset_n = 1'b0;
+  logic        bm_reset_n = 1'b1;
   logic [63:0] in_tdata = '0;
   logic        in_tvalid = 1'b0;
   logic        in_tlast = 1'b0;
@@ -57,7 +57,7 @@ module retime_engine_tb;
   logic        out_tready = 1'b0;
   logic        done_irq;
   logic        clk_cfg = 1'b0;
-  logic        cfg_reset_n = 1'b0;
+  logic        cfg_reset_n = 1'b1;
   logic [7:0]  ring_in_data = '0;
   logic        ring_in_frame = 1'b0;
   logic [7:0]  ring_out_data;
@@ -496,6 +496,15 @@ module retime_engine_tb;
     #(width);
     release_reset(kind);
   endtask
+
+  // every reset is asserted with an edge just after time zero, because the simulator applies an
+  // asynchronous reset only on that edge or a clock edge, and the mux can stop the core clock first
+  initial begin
+    #0.1;
+    core_reset_n = 1'b0;
+    bm_reset_n = 1'b0;
+    cfg_reset_n = 1'b0;
+  end
 
   task automatic release_initial_resets();
     fork
