@@ -290,12 +290,14 @@ place_slot trajectory2 [dict get $columns trajectory2] [expr {$core_y + $lift}]
 # router took them along the pin strip from the inner track and onto the
 # outer one, 0.33 um from the macro's met4 obstructions where 0.4 um applies.
 # Every met4 track that near an upright macro edge therefore leaves the grid,
-# and one more is laid inside the turned macro's east edge, where a via3 on
-# each pin clears the macro's met3 obstruction 0.62 um deep. At 0.10 um
-# inside, the stub that the router drew from addr1[1] ran 0.37 um from the
-# macro's met4 obstruction above the pin, where 0.4 um applies, in every
-# run, so the track stands 0.06 um inside and the stub 0.41 um away.
-set east_track_inset 0.06
+# and one more is laid 0.10 um inside the turned macro's east edge, where a
+# via3 on each pin clears the macro's met3 obstruction 0.62 um deep. The
+# stub that the router draws from addr1[1] on that track runs 0.37 um from
+# the macro's met4 obstruction above the pin, where 0.4 um applies. At
+# 0.06 um inside, the stubs of two tie-offs on that edge overlapped their pins
+# by only 0.21 um, which failed the router's check and the deck's m4.1
+# width rule, so the track stays at 0.10 um.
+set east_track_inset 0.10
 set met4_grid [$block findTrackGrid $met4]
 set columns_x {}
 set dropped {}

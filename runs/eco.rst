@@ -236,6 +236,22 @@ Only 40 cells and 108 nets changed, but the third attempt's route started at
 does not come from the scan-enable tree alone. Where those markers sit was
 not looked into before the release, and the stage stays outside the chain.
 
+Guides and sessions
+-------------------
+
+Two probes on the release's routed database narrow the cause down. A fresh
+session that read that database and ran ``global_route -start_incremental``
+and ``-end_incremental`` with no edit between them left the guides of all
+37,681 routed nets unchanged, so the stage's global route does not rewrite
+the guides of nets it was not asked to route. The detailed-route stage of
+commit 73f547a repairs antennas on its own wires and routes again in the
+same session (record "Route closure: SRAM pin nets, slew after the diodes
+and antennas on the detailed wires"). There, 52 diodes on a routed database
+gave 3,603 markers in the first iteration and one, the known marker, by the
+last, with no DRT-1231 stop. The stall is therefore tied to routing the
+database in a session of its own, or to the wires that the stage destroys,
+and not to the repairs. Which of the two was not settled.
+
 Not run or not checked
 ----------------------
 
