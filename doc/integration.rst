@@ -13,7 +13,11 @@ the block, and how the hand-off views are built.
 Unless a figure names another run, figures come from the final database of
 the clean-checkout ``make signoff`` run of commit dfb3d84 (release 1.0) and
 from the views written from it. The design is not signed off, and its open
-items stand in ``signoff/pending``.
+items stand in ``signoff/pending``. The later clean-checkout run of commit
+f36d691 routes the block differently. Its outline, pins and straps are the
+same, but its core insertion is up to 3.547 ns (clk_ch) and 3.546 ns
+(clk_ref) at the slow corner with 0.532 ns of core skew, over the 3.5 ns of
+the specification, so a top level built against that run must allow for it.
 
 Outline and pins
 ----------------

@@ -250,7 +250,23 @@ and antennas on the detailed wires"). There, 52 diodes on a routed database
 gave 3,603 markers in the first iteration and one, the known marker, by the
 last, with no DRT-1231 stop. The stall is therefore tied to routing the
 database in a session of its own, or to the wires that the stage destroys,
-and not to the repairs. Which of the two was not settled.
+and not to the repairs.
+
+A third probe settles that. A fresh session read the routed database of
+dfb3d84, ran the same antenna repair (the same 52 diodes) and routed, with
+no wire destroyed. Its first iteration stopped on the same pin:
+
+::
+
+    [INFO GRT-0015] Inserted 52 diodes.
+        Completing 50% with 329 violations.
+    [ERROR DRT-1231] Pin u_sequencer/slot_lead_in\[38\]$_DFFE_PN0P_/RESET_B does not have access point
+
+So the stop comes from routing a routed database in a session of its own.
+With ``-no_pin_access``, which reuses the stored access points, the same
+probe aborted (signal 6) within 23 seconds. The stage stays outside the
+chain, and its repairs would have to run in the detailed route's session,
+as the antenna rounds now do.
 
 Not run or not checked
 ----------------------

@@ -270,6 +270,46 @@ adjustments. Area is the core.
      - 0 (DRC deck), 1 router marker
      - 1,776.52 x 1,183.20 (1.501:1)
      - Clock tree closure: insertion, skew, clock slew and idle power; Release 1.0
+   * - global route with SRAM nets held and a last slew repair, on the tree database of dfb3d84 (trials gr1 to gr3)
+     - 73f547a
+     - global route
+     - +1.90 (estimate)
+     - 0
+     - +0.01
+     - not read
+     - not run
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Route closure: SRAM pin nets, slew after the diodes and antennas on the detailed wires
+   * - antenna rounds in the detailed route, on the global-route database of dfb3d84 (trial dr1)
+     - 73f547a
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 24
+     - 1 router marker
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Route closure: SRAM pin nets, slew after the diodes and antennas on the detailed wires
+   * - clean checkout, east-edge track 0.06 um inside
+     - 73f547a
+     - GDS and full sign-off
+     - +1.732
+     - 0
+     - +0.020
+     - not read
+     - 4 (DRC deck, m4.1), 2 router markers
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Route closure: SRAM pin nets, slew after the diodes and antennas on the detailed wires
+   * - clean checkout, route closure
+     - f36d691
+     - GDS and full sign-off
+     - +1.716
+     - 0
+     - +0.017
+     - not read
+     - 0 (DRC deck), 0 router markers
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Route closure: SRAM pin nets, slew after the diodes and antennas on the detailed wires
 
 RTL freeze
 ----------

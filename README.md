@@ -9,17 +9,19 @@ sky130hd with six OpenRAM macros, and it carries scan.
 
 ![routed layout](runs/routed.png)
 
-This is **release 1.0**. The picture is the final database of the
-clean-checkout `make signoff` run of commit dfb3d84 (`make picture`), and
-every figure below comes from that run unless a row names another. The design
-is **not signed off**: the sign-off reads SIGNOFF OPEN, with one router
-marker, 33 antenna nets and the slew and capacitance of a few nets open in
-`signoff/pending`. Setup and hold in all three modes, the clock targets
-(insertion, skew, clock slew and idle power) and the mux simulation with
-back-annotated delays pass on one layout. The mux simulation with SDF ran with the
-bench of commit 0209efc on that run's final database. The commits after
-dfb3d84 change checks, records, documents and the ECO stage outside the
-chain, not the layout (record "Release 1.0").
+The last release is **release 1.0** (commit dfb3d84, record "Release 1.0").
+The picture and every figure below come from the clean-checkout `make
+signoff` run of commit f36d691 (`make picture` on its final database) unless
+a row names another run. The design is **not signed off**. The sign-off
+reads SIGNOFF OPEN on that run, with one check open in `signoff/pending`:
+52 pins over the 1 ns slew limit at ss on three long nets. The router
+markers, the antenna nets and the capacitance misses of release 1.0 are
+gone, and setup, hold and the mux simulation with back-annotated delays
+pass in all three modes on one layout. One of the project's own checks
+regressed: the clock insertion through the mux is 3.547 ns against 3.5 ns
+(record "Route closure: SRAM pin nets, slew after the diodes and antennas
+on the detailed wires"). The commits after f36d691 change only the
+sign-off's pending list, the records and the documents.
 
 ## Targets and results
 
@@ -29,23 +31,23 @@ chain, not the layout (record "Release 1.0").
 | Cells, planned size | about 35,000 | 34,005 synthesized (with register clock gates) | sign-off size |
 | Outline | about 1.5:1, die at most 2,200,000 um2 | 1.501:1, core 1,776.52 x 1,183.20 um, die 2,194,357 um2 | floorplan, sign-off goals |
 | Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
-| Setup, slow corner, final | not negative | +1.406 ns | sign-off slack |
-| Hold, all modes and corners, final | not negative | +0.013 ns | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.417 ns core, 0.340 ns clk_bm, 0.303 ns clk_cfg routed | clock report |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.430 ns (clk_ch), 3.419 ns (clk_ref) routed | clock report |
-| Clock slew at the clock pins, typical | at most 150 ps | worst 123.0 ps | sign-off clocks |
-| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; 5.969 ns (slow) and 5.961 ns (fast) at the mux output on the final netlist with SDF, 53 and 54 windows and every done_irq checked | mux simulation, record "Clock mux simulation with back-annotated delays" |
+| Setup, slow corner, final | not negative | +1.716 ns | sign-off slack |
+| Hold, all modes and corners, final | not negative | +0.017 ns | sign-off slack |
+| Skew per domain, slow corner | at most 0.6 ns | 0.532 ns core, 0.339 ns clk_bm, 0.294 ns clk_cfg routed | clock report |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.547 ns (clk_ch), 3.546 ns (clk_ref) routed (misses; 3.430 and 3.419 ns in release 1.0) | clock report |
+| Clock slew at the clock pins, typical | at most 150 ps | worst 124.2 ps | sign-off clocks |
+| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; 5.976 ns (slow) and 5.962 ns (fast) at the mux output and 5.944 ns at a gated leaf on the final netlist with SDF, 53 and 54 windows and every done_irq checked | mux simulation, record "Clock mux simulation with back-annotated delays" |
 | Scan flush | every chain | 8 chains (770 x 5, 766, 632, 144), no mismatch | scan check |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
-| Idle power, estimate | at most 15% of full load | 12.8% with extracted parasitics and propagated clocks | idle power |
+| Idle power, estimate | at most 15% of full load | 12.7% with extracted parasitics and propagated clocks | idle power |
 | Static IR drop, estimate | at most 2% per rail | 0.03% | sign-off ir |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
-| Router, DRC and LVS | clean | 1 router marker (misses), DRC deck clean, LVS clean | sign-off routing, drc, lvs |
-| Antenna | no net over the ratio | 33 nets over (misses) | sign-off antenna |
-| Slew, capacitance | within the limits | 163 pins over 1 ns at ss below one buffer net in the splice, 2 pins over their capacitance limit (misses) | sign-off electrical |
+| Router, DRC and LVS | clean | no router marker, DRC deck clean, LVS clean | sign-off routing, drc, lvs |
+| Antenna | no net over the ratio | none over | sign-off antenna |
+| Slew, capacitance | within the limits | 52 pins over 1 ns at ss on three long nets (misses), none at tt or ff, no capacitance miss | sign-off electrical |
 | Hand-off views, model against block | within 10 ps | within 1 ps on six arcs | view check |
-| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, 3 open (routing, antenna, electrical) in `signoff/pending` | sign-off |
+| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, 1 open (electrical) in `signoff/pending` | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view only, so they are estimates.
@@ -62,45 +64,66 @@ to GDS, and the hand-off views with their check and the integration notes
 (`doc/integration.rst`). `make signoff` builds all of it from a clean
 checkout and runs the whole sign-off on
 one layout in `fast_retry`, `background_retry` and `scan_shift` at the slow
-and fast corners, the project's own checks and the views. The run of commit dfb3d84 took 99
-minutes at eight threads on a shared machine; the mux simulation with SDF,
-which that run did not yet hold, adds about 35 minutes. RTL freeze is
-declared (Runs, section RTL freeze).
+and fast corners, the project's own checks and the views. The run of commit
+f36d691 took 115 minutes at eight threads on a shared machine, with the
+mux simulation with SDF and the project's own checks. RTL freeze is declared (Runs, section RTL
+freeze).
 
-Closed in this release, each with its record in `runs/`:
+Closed, each with its record in `runs/`:
 
-- the clock tree: gates on the branches that run in idle drive leaf buffers,
-  the trunk nets route at twice the width and spacing, and the balances keep
-  headroom below the latest branch, so insertion, skew, clock slew at tt and
-  idle power pass together (record "Clock tree closure");
+- the clock tree of release 1.0: gates on the branches that run in idle
+  drive leaf buffers, the trunk nets route at twice the width and spacing,
+  and the balances keep headroom below the latest branch (record "Clock
+  tree closure"); its insertion has since regressed (below);
 - SRAM read data and setup: every cell on an SRAM port-0 net stands beside
-  its pin, the floorplan check bounds those nets at 50 um, and setup passes
-  by 1.4 ns (record "SRAM pin nets and the turned macro's east edge");
-- the scan-enable slew misses: the global route's slew repair runs with the
-  scan enable free and before the diodes, which took the slew misses from
-  903 to 163 pins and the antenna nets from 109 to 33 (record "Antenna and
-  slew repair at global route").
+  its pin, the floorplan check bounds those nets at 50 um, the global-route
+  repairs leave them unbuffered, and a net that the global route detours
+  along the pin face gets direct guides, so that no SRAM pin misses its
+  capacitance limit (records "SRAM pin nets and the turned macro's east
+  edge" and "Route closure: SRAM pin nets, slew after the diodes and
+  antennas on the detailed wires");
+- antennas: the detailed route repairs antennas on its own wires and routes
+  again in the same session, and no net is over the ratio;
+- router markers and the DRC deck: none in the run of f36d691.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- one met4 spacing marker at the turned macro's east edge, on the tie-off
-  of its port-1 pin addr1[1] (two of the three are gone);
-- 33 antenna nets, 2 of them into SRAM pins;
-- 163 pins over the 1 ns slew limit at ss, all below one long buffer net in
-  the splice, and two pins over their capacitance limit (an SRAM read-data
-  net of u_window[0] that the global route detours, and that buffer net);
-- the ECO stage that would repair these on the routed database (`make eco`)
-  is not ahead of the finishing stage: its detailed route stalls at about
-  2,400 markers (record "ECO stage on the routed database").
+- slew: 52 pins over 1 ns at ss on three long nets (a net in the backward
+  loop filter with two diodes, the 940 um scan-in net of chain 4, and a
+  placement buffer's net in the backward loop), in `signoff/pending`; the
+  global route's last slew repair passes over the scan-in net, and why was
+  not found;
+- clock insertion: 3.547 ns through the mux against 3.5 ns, and core skew
+  0.532 ns against the 0.5 ns aimed at, up from 3.430 and 0.417 ns in
+  release 1.0 on the same tree database; the growth is in the routed tree
+  segment of the u_backward_gate branch and its cause was not found, so the
+  clock report fails;
+- the met4 spacing marker at the turned macro's east edge did not appear
+  in this run, but nothing holds the tie-off of addr1[1] away from the
+  obstruction there (a track 0.06 um inside the edge broke the width rule
+  instead);
+- the ECO stage (`make eco`) is not ahead of the finishing stage: a
+  detailed route of a routed database in a session of its own stops on
+  flop pins without an access point (DRT-1231), even with only diodes
+  added (record "ECO stage on the routed database").
 
-Known weaknesses of the project's own checks: the mux simulation on the
-netlist has no timing checks, a fixed SRAM read delay and one SPEF for both
-corners, and does not check output stalls or the ring. The idle-power figure
-uses the typical corner and leaves glitches out. The view check compares two
-arcs of each mode's slow model with the block, and checks the fast models for
-their ports only. Six mutants of the sign-off's draw survive the bench, three
-of the 30 (14, 26, 32) and three of the 20 in control logic (98, 105, 107),
-and no better test has been written for them yet.
+Known weaknesses of the project's own checks and of the bench: the mux
+simulation on the netlist has no timing checks, a fixed SRAM read delay and
+one SPEF for both corners, and does not check output stalls or the ring.
+The idle-power figure uses the typical corner and leaves glitches out. The
+view check compares two arcs of each mode's slow model with the block, and
+checks the fast models for their ports only. Six mutants of the sign-off's
+draw survive the bench, three of the 30 (14, 26, 32) and three of the 20 in
+control logic (98, 105, 107). A side-by-side simulation of the design and
+each mutant over every bench run found that five of them change no output
+port, and that 107 only releases the core clock one clk_ref cycle earlier
+after a core reset, which the specification allows, so no port check was
+written for them. The same probe found that the bench barely checks where
+the splice point lands: adding 64 to the splice phase difference changed no
+output port. It also found that after a core reset with `rate_select` at 0
+the mux hands the core clock straight to clk_ch, while the specification
+says that it resumes on clk_ref and then follows `rate_select`; neither the
+text nor the mux was changed.
 
 ## Using the repository
 
