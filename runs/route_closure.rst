@@ -251,6 +251,13 @@ the project's own checks, 55 of them in the detailed route.
      - 0.530
      - 0.532
 
+On the build of f36d691, ``signoff run --record`` reads SIGNOFF OPEN (27
+passed, electrical open) and ``signoff run --release`` reads SIGNOFF FAIL
+(28 passed, electrical failed). ``make signoff`` itself ended with the
+sign-off and the clock report failing: its sign-off step still held the
+release's pending rows, which no longer fail, and the --record run above
+came after the rows were renewed.
+
 That the routing check passes in the run of f36d691 with the track where
 it stood in dfb3d84 was not foreseen: the route of net3901 changed with the
 new global route and its antenna rounds, and the spacing marker at the

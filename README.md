@@ -14,7 +14,9 @@ The picture and every figure below come from the clean-checkout `make
 signoff` run of commit f36d691 (`make picture` on its final database) unless
 a row names another run. The design is **not signed off**. The sign-off
 reads SIGNOFF OPEN on that run, with one check open in `signoff/pending`:
-52 pins over the 1 ns slew limit at ss on three long nets. The router
+52 pins over the 1 ns slew limit at ss on three long nets. With
+`--release` it reads SIGNOFF FAIL, 28 checks passed and electrical
+failed. The router
 markers, the antenna nets and the capacitance misses of release 1.0 are
 gone, and setup, hold and the mux simulation with back-annotated delays
 pass in all three modes on one layout. One of the project's own checks
