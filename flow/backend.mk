@@ -61,9 +61,15 @@ export CONGESTION_ITERATIONS = 30
 # commit f0fc96b, 27% over, where the placement stages' margin of 20% admits
 # 25% (record "Antenna repair with the clock tree held").
 export ROUTE_REPAIR_MARGIN = 30
+# Sign-off extracts the slow corner with the PDK's maximum RC rules and sets
+# these cut resistances in ohms, and the repairs of the global route and the
+# ECO stage's extraction take the same.
+export SLOW_EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 GLOBAL_ROUTE_SETTINGS = FLOW_SDC PLACE_THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                         MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS ROUTE_REPAIR_MARGIN SETUP_MARGIN \
-                        HOLD_MARGIN CONGESTION_ITERATIONS DIODE_CELL GLOBAL_ANTENNA_ROUNDS GLOBAL_ANTENNA_MARGIN
+                        HOLD_MARGIN CONGESTION_ITERATIONS DIODE_CELL GLOBAL_ANTENNA_ROUNDS GLOBAL_ANTENNA_MARGIN \
+                        SLOW_EXTRACT_RULES CUT_RESISTANCE
 
 .PHONY: global_route
 global_route: $(BUILD)/global_route/$(DESIGN_NAME).odb
@@ -100,14 +106,13 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(WORK)/stamps/route
 # status 3 and the next session routes that net anew. A database with
 # nothing to repair, or a repair that does not converge, goes on unchanged
 # (record "ECO stage on the routed database").
-export ECO_EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_REPAIR_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.05
 export ECO_ROUTE_ITERATIONS = 20
 export ECO_SESSIONS = 6
 export ECO_ANTENNA_NETS = 5
 ECO_SETTINGS = FLOW_SDC ROUTE_THREADS DONT_USE_CELLS HOLD_MARGIN DIODE_CELL ANTENNA_ROUNDS ANTENNA_MARGIN \
-               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ECO_EXTRACT_RULES ECO_REPAIR_MARGIN ECO_SETUP_MARGIN \
+               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER SLOW_EXTRACT_RULES CUT_RESISTANCE ECO_REPAIR_MARGIN ECO_SETUP_MARGIN \
                ECO_ROUTE_ITERATIONS ECO_SESSIONS ECO_ANTENNA_NETS
 
 .PHONY: eco
@@ -119,7 +124,7 @@ $(WORK)/stamps/eco: FORCE $(BUILD)/route/$(DESIGN_NAME).odb
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(WORK)/stamps/eco
 	@mkdir -p $(@D) $(WORK)/logs
 	rm -f $(@D)/restart_nets.txt $(@D)/eco.rpt $@
-	EXTRACT_DB=$(BUILD)/route/$(DESIGN_NAME).odb EXTRACT_SPEF=$(BUILD)/eco/route.spef EXTRACT_RULES=$(ECO_EXTRACT_RULES) \
+	EXTRACT_DB=$(BUILD)/route/$(DESIGN_NAME).odb EXTRACT_SPEF=$(BUILD)/eco/route.spef EXTRACT_RULES=$(SLOW_EXTRACT_RULES) \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(WORK)/logs/eco_extract.log
 	@: > $(WORK)/logs/eco.log; \
 	for session in $$(seq 1 $(ECO_SESSIONS)); do \

@@ -16,12 +16,16 @@ file mkdir $report_dir
 # Extraction rewrites the routed wires into segments that the router
 # rejects (DRT-1010), so the routed database is extracted in a session of
 # its own ahead of this one, and the result here only after it is written.
-# Both use the PDK's maximum RC rules, which sign-off reads at the slow
-# corner, because the platform's rules put the slow corner's setup slack
-# 0.22 ns above sign-off's on the routed database of commit 1a5cd65.
+# Both use the PDK's maximum RC rules and the cut resistances that sign-off
+# reads at the slow corner, because the platform's rules put the slow
+# corner's setup slack 0.22 ns above sign-off's on the routed database of
+# commit 1a5cd65.
 proc extract {label} {
+  foreach {via ohms} $::env(CUT_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ECO_EXTRACT_RULES)
+  extract_parasitics -ext_model_file $::env(SLOW_EXTRACT_RULES)
   write_spef $::env(BUILD_DIR)/eco/$label.spef
   read_spef $::env(BUILD_DIR)/eco/$label.spef
 }

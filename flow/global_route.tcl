@@ -7,6 +7,44 @@ set_thread_count $::env(PLACE_THREADS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# slow-corner wire resistance
+# The platform's layer values give met1 and met2 0.893 ohm/um, while
+# sign-off extracts the slow corner with the PDK's maximum RC rules, which
+# give them 1.665 ohm/um. In the run of commit bd1ec98 u_sequencer/net4158
+# ran 1,673 um on met1 and met2, was estimated here at 0.612 ns and read
+# 1.002 ns at sign-off. The repairs of this stage therefore take the
+# rules' resistance of the narrowest wire of each layer and sign-off's cut
+# resistances for the slow corner. Capacitance keeps the platform's
+# values, which were within 8% of the extraction on that net.
+if {[lsearch $::env(CORNERS) slow] >= 0} {
+  set channel [open $::env(SLOW_EXTRACT_RULES)]
+  set rules [split [read $channel] "\n"]
+  close $channel
+  set rule_layers {li1 met1 met2 met3 met4 met5}
+  set found 0
+  for {set line 0} {$line < [llength $rules]} {incr line} {
+    if {![regexp {^Metal (\d+) RESOVER 0$} [lindex $rules $line] -> index]} continue
+    set values [lindex $rules [expr {$line + 2}]]
+    if {![regexp {^DIST} [lindex $rules [expr {$line + 1}]]] || [llength $values] != 4} {
+      error "unexpected resistance table for metal $index in $::env(SLOW_EXTRACT_RULES)"
+    }
+    set layer [lindex $rule_layers [expr {$index - 1}]]
+    # the platform's capacitance, from farads per meter to pF/um
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set capacitance [expr {[est::layer_capacitance $tech_layer [sta::find_scene slow]] * 1e6}]
+    set_layer_rc -corner slow -layer $layer -resistance [lindex $values 3] -capacitance $capacitance
+    incr found
+  }
+  if {$found != [llength $rule_layers]} {
+    error "$found of [llength $rule_layers] layer resistances found in $::env(SLOW_EXTRACT_RULES)"
+  }
+  foreach {via ohms} $::env(CUT_RESISTANCE) {
+    set_layer_rc -corner slow -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+  set_wire_rc -corner slow -signal -layer met1
+  set_wire_rc -corner slow -clock -layer met3
+}
+
 # clock trunk
 # The nets above the leaves (port buffers to the mux and roots, root gates,
 # drive buffers and inverter levels) carry the long runs of the tree, so
@@ -137,16 +175,19 @@ global_route -congestion_report_file $::env(BUILD_DIR)/global_route/congestion.r
   -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose
 
 # repair with global route parasitics
-# The operating SDC holds scan_enable at 0, and the resizer passes over a
-# constant net, so the scan-enable tree kept its placement buffering and
-# 865 SCE pins reached 1.4 ns at ss. The hold is lifted for the slew and
+# The operating SDC holds scan_enable and scan_in at 0, and the resizer
+# passes over a constant net, so the scan-enable tree kept its placement
+# buffering and 865 SCE pins reached 1.4 ns at ss. The scan-in port buffers
+# were skipped the same way: in the run of commit bd1ec98 the buf_4 of
+# scan_in[4] drove 950 um and 17 diodes at 0.985 ns and its flop's SCD read
+# 1.028 ns at sign-off. The hold on both is lifted for the slew and
 # capacitance repair only. Buffers on wires that cross a macro land over it
 # and move further than the placer's default search reaches.
 proc repair_slew {report} {
   estimate_parasitics -global_routing
-  unset_case_analysis [get_ports scan_enable]
+  unset_case_analysis [get_ports {scan_enable scan_in[*]}]
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
-  set_case_analysis 0 [get_ports scan_enable]
+  set_case_analysis 0 [get_ports {scan_enable scan_in[*]}]
   global_route -start_incremental
   detailed_placement -max_displacement {500 400}
   global_route -end_incremental -allow_congestion \
