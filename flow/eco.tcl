@@ -48,7 +48,7 @@ proc marker_nets {file} {
   close $channel
   set nets {}
   foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set nets [string map {\\ {}} $name] 1
+    dict set nets $name 1
   }
   return [list [regexp -all {violation type:} $text] [dict keys $nets]]
 }
@@ -149,21 +149,151 @@ foreach inst [$block getInsts] {
 }
 
 # repairs on the extracted wires
-# repair_design warns that buffered nets have no parasitics (EST-0027); the
-# new nets are judged by their placement estimate until the next extraction.
-# The resizer passes over the constant scan-enable net of the operating
-# SDC, so its hold is lifted for the slew and capacitance repair.
 # Each repair runs only for a kind that the routed database fails. On the
 # routed database of commit f0fc96b, with six slew pins on two nets and one
-# router marker, the slew repair at its margin inserted four buffers and the
-# hold repair added a buffer with no hold endpoint failing; after the route
-# two of the new wire buffers drove 0.17 and 0.19 pF at 3.2 and 3.4 ns and
-# ten hold endpoints failed (record "ECO stage on the routed database").
+# router marker, repair_design at its margin inserted four buffers; after
+# the route two of its wire buffers drove 0.17 and 0.19 pF at 3.2 and 3.4 ns
+# and ten hold endpoints failed (record "ECO stage on the routed database").
+# With the extraction loaded, repair_design reads wire load models instead
+# (EST-0027), and on the routed database of commit bd1ec98 it found one of
+# the 20 slew pins. Failing nets are therefore repaired here on the
+# extracted wires: the driver takes the smallest larger drive of its family
+# that brings every pin of the net within the margin, and a net that no
+# drive mends gets a buffer halfway to its far loads, which then drives
+# them.
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc violating_nets {check} {
+  tee -quiet -variable text [list report_check_types $check -violators]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)} $line -> name limit]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq {}} {
+      error "eco: the timer reports pin $name, which it cannot find"
+    }
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] > $limit} {
+      dict set nets $name [list $limit $net]
+    }
+  }
+  return $nets
+}
+
+proc worst_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc larger_drives {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    return {}
+  }
+  set drives {}
+  foreach cell [get_lib_cells */${family}*] {
+    set name [get_name $cell]
+    set size [string range $name [string length $family] end]
+    if {![string is integer -strict $size] || $size <= $drive} continue
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      dict set drives $size $name
+    }
+  }
+  return [lmap size [lsort -integer [dict keys $drives]] { dict get $drives $size }]
+}
+
+proc buffer_far_loads {net buffer} {
+  set block [ord::get_db_block]
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x_driver y_driver
+  set loads {}
+  set far 0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set distance [expr {abs($x - $x_driver) + abs($y - $y_driver)}]
+    lappend loads [list $pin $x $y $distance]
+    set far [expr {max($far, $distance)}]
+  }
+  set far_loads {}
+  set x_sum 0
+  set y_sum 0
+  foreach load $loads {
+    lassign $load pin x y distance
+    if {$distance >= $far / 2} {
+      lappend far_loads $pin
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set x_buffer [expr {($x_driver + $x_sum / [llength $far_loads]) / 2.0 / $units}]
+  set y_buffer [expr {($y_driver + $y_sum / [llength $far_loads]) / 2.0 / $units}]
+  # the resizer crashes while it names the buffer itself, so the names are given
+  set index 1
+  while {[$block findInst eco_buffer$index] ne "NULL" || [$block findNet eco_net$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -net $net -load_pins $far_loads -buffer_cell $buffer -location [list $x_buffer $y_buffer] \
+    -buffer_name eco_buffer$index -net_name eco_net$index
+  puts [format "eco: %s gets a %s at (%.1f, %.1f) um for %d of %d loads" [get_full_name $net] $buffer \
+    $x_buffer $y_buffer [llength $far_loads] [llength $loads]]
+}
+
+proc repair_wires {margin buffer} {
+  set slew_nets [violating_nets -max_slew]
+  set capacitance_nets [violating_nets -max_capacitance]
+  set nets [dict merge $capacitance_nets $slew_nets]
+  set resized 0
+  set buffered 0
+  dict for {name entry} $nets {
+    set net [lindex $entry 1]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq {} || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: $name has no driving cell or carries a clock, left as routed"
+      continue
+    }
+    set target {}
+    if {[dict exists $slew_nets $name]} {
+      set target [expr {[lindex [dict get $slew_nets $name] 0] * (1 - $margin / 100.0)}]
+    }
+    set capacitance_misses [sta::max_capacitance_violation_count]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set fixed 0
+    foreach candidate [larger_drives $master] {
+      replace_cell $inst $candidate
+      if {($target eq {} || [worst_slew $net] <= $target) &&
+          (![dict exists $capacitance_nets $name] || [sta::max_capacitance_violation_count] < $capacitance_misses)} {
+        puts [format "eco: %s driver %s from %s to %s, worst slew %.3f ns" $name [get_full_name $inst] \
+          $master $candidate [worst_slew $net]]
+        set fixed 1
+        incr resized
+        break
+      }
+    }
+    if {!$fixed} {
+      replace_cell $inst $master
+      buffer_far_loads $net $buffer
+      incr buffered
+    }
+  }
+  puts "eco: [dict size $nets] failing nets, $resized drivers resized, $buffered buffers inserted"
+}
+
 global_route -start_incremental
 if {[dict get $before slew_pins] > 0 || [dict get $before capacitance_pins] > 0} {
-  unset_case_analysis [get_ports scan_enable]
-  repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
-  set_case_analysis 0 [get_ports scan_enable]
+  repair_wires $::env(ECO_REPAIR_MARGIN) $::env(ECO_WIRE_BUFFER)
 }
 if {[dict get $before setup_endpoints] > 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
@@ -210,10 +340,18 @@ foreach inst [$block getInsts] {
 # their flops' RESET_B pins (DRT-1231) with 8,414 violations in its first
 # iteration.
 set touched {}
-foreach name $marker_nets {
+proc find_marker_net {name} {
+  set block [ord::get_db_block]
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+foreach name $marker_nets {
+  set net [find_marker_net $name]
   if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched $name $net
+    dict set touched [$net getName] $net
   }
 }
 foreach inst $changed {
@@ -314,6 +452,26 @@ set after {}
 if {[catch {route_and_repair $route_args} markers]} {
   lappend failures "route stopped: $markers"
 } else {
+  # markers left by the route
+  # The nets at the markers lose their wires in the next session, as long as
+  # a session is left and a marker names a net that this one kept. The route
+  # of the same nets again would repeat itself.
+  lassign [marker_nets $report_dir/drc.rpt] - left_nets
+  set kept_nets {}
+  foreach name $left_nets {
+    set net [find_marker_net $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      lappend kept_nets [$net getName]
+    }
+  }
+  if {$markers > 0 && $kept_nets ne {} && $::env(ECO_SESSION) < $::env(ECO_SESSIONS)} {
+    set channel [open $restart_file a]
+    puts $channel [join $kept_nets "\n"]
+    close $channel
+    puts "eco: session $::env(ECO_SESSION) left $markers router markers, so nets [join $kept_nets {, }] are routed again"
+    exit 3
+  }
+
   global_connect
   write_db $report_dir/unchecked.odb
 

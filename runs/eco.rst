@@ -403,14 +403,91 @@ added (the hold slack fell from 0.044 to 0.008 ns), and the markers went
 from 12 to one; the crowded area in the interpolator still held a short
 on the nets routed again.
 
+Repairs on the extracted wires
+------------------------------
+
+``repair_design`` reads no extracted parasitics in this stage: with the
+stage's extraction loaded it warns ``EST-0027 no estimated parasitics.
+Using wire load models.``, which is why it left the two slew nets of
+bd1ec98 alone. The stage now repairs each net that fails slew or
+capacitance on the extracted wires, with the extraction still loaded. The
+driver takes the smallest larger drive of its family that brings every pin
+of the net within the 10% margin (``ECO_REPAIR_MARGIN``), and a net that no
+drive mends gets a buf_8 (``ECO_WIRE_BUFFER``) halfway between its driver
+and the centre of its far loads, which the buffer then drives. Clock nets
+are left as routed. The extraction also takes sign-off's cut resistances
+now, and the stage's setup slack before repair equals sign-off's on
+bd1ec98 (1.440 ns, where it read 1.442 ns without them). The causes of the
+two nets are in the record "Slew on the routed wires".
+
+A route that ends with markers now starts another session when a marker
+names a net that the session kept, and that session takes the wires off
+those nets too. A route of the same nets again would repeat itself, so
+markers only on nets already routed again go to the verdict.
+
+Trial of the wire repair on the routed database of bd1ec98
+----------------------------------------------------------
+
+The stage with the wire repair ran as a trial at six threads on a copy of the routed database of the clean-checkout run of
+commit bd1ec98, the same database as the trial above:
+
+::
+
+    eco before: setup_slack 1.440 setup_endpoints 0 hold_slack 0.042 hold_endpoints 0 slew_pins 20 capacitance_pins 0 antenna_nets 0 router_markers 12
+    eco: scan_in_4_buffered3816 driver scan_in_4_input3816 from sky130_fd_sc_hd__buf_4 to sky130_fd_sc_hd__buf_6, worst slew 0.763 ns
+    eco: u_sequencer/net4158 gets a sky130_fd_sc_hd__buf_8 at (1117.3, 302.6) um for 2 of 2 loads
+    eco: session 1 stopped at pin u_sequencer/slot_seed_known\[0\]$_DFFE_PN0P_/RESET_B without access, so net net3194 is routed again
+    eco: session 2, 2 cells new, resized or moved, 11 nets routed again
+    eco after: setup_slack 1.501 setup_endpoints 0 hold_slack 0.006 hold_endpoints 0 slew_pins 0 capacitance_pins 0 antenna_nets 0 router_markers 0
+
+Session 2 routed the 11 nets to no marker, and its antenna rounds added 8
+and then 6 diodes and routed again to no marker. It took 42 minutes, the
+first session 7. The verdict kept the repaired database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Before
+     - After
+   * - setup slack (ns)
+     - 1.440
+     - 1.501
+   * - hold slack (ns)
+     - 0.042
+     - 0.006
+   * - slew pins
+     - 20
+     - 0
+   * - capacitance pins
+     - 0
+     - 0
+   * - antenna nets
+     - 0
+     - 0
+   * - router markers
+     - 12
+     - 0
+
+The hold slack is the stage's own reading, with the maximum RC extraction
+at both corners, and it fell by 36 ps on the rerouted nets. Sign-off did not
+run on this database. The session restart for markers was in the script but
+did not come into play, since the route ended with none. After the trial the
+repair was changed to keep the timer's net objects rather than their names,
+so that a name with brackets is found again; the changed script gave the
+same two repairs on the same database in a session of its own.
+
 Not run or not checked
 ----------------------
 
-- No clean-checkout ``make signoff`` has run with the stage in the chain,
-  and the finishing stage reading the ECO database has run only in this
-  form: the database handed on is a copy of the routed one.
-- The stage with conditional repairs was tried only on the routed database
-  of commit bd1ec98 (above).
-- Why the new wire buffers drive long nets after legalization (where they
-  were placed against where their loads are) was not traced.
+- No clean-checkout ``make signoff`` had run with the stage in the chain
+  when this section was written.
+- The session restart for markers was not seen to act, and no session ran
+  into the limit of ``ECO_SESSIONS``.
+- The midpoint buffer is placed by the pins' positions, not along the
+  routed wire, and its two nets are judged only by the extraction after the
+  route.
+- Why the new wire buffers of ``repair_design`` drove long nets after
+  legalization in the trial on f0fc96b was not traced; that repair is no
+  longer used here.
 - Hold at the fast corner is judged with maximum RC.

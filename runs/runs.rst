@@ -350,6 +350,26 @@ adjustments. Area is the core.
      - 1 router marker (12 before), not converged
      - 1,776.52 x 1,183.20 (1.501:1)
      - ECO stage on the routed database
+   * - global route with sign-off's slow-corner resistance and the scan-in ports freed, from the tree database of bd1ec98 (trial, four threads)
+     - c956819
+     - global route
+     - +1.97
+     - 0
+     - +0.05
+     - not read
+     -
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Slew on the routed wires
+   * - ECO stage with the wire repair on the routed database of bd1ec98 (trial, six threads)
+     - c956819 with the wire repair, not committed then
+     - ECO stage
+     - +1.501 (ECO extraction)
+     - 0
+     - +0.006 (ECO extraction)
+     -
+     - 0 router markers (12 before), 0 slew pins (20 before), converged
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - ECO stage on the routed database
 
 RTL freeze
 ----------
