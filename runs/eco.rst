@@ -477,6 +477,34 @@ repair was changed to keep the timer's net objects rather than their names,
 so that a name with brackets is found again; the changed script gave the
 same two repairs on the same database in a session of its own.
 
+The build of commit c956819
+---------------------------
+
+The clean-checkout build of commit c956819 was moved to commit b294b01
+while its detailed route ran, so that the ECO stage and the stages after it
+ran the scripts of b294b01. The stages before it have the same inputs in
+both commits. The detailed route took 11,218 s at eight threads beside
+other runs and ended with 34 markers after three antenna rounds. The ECO
+stage found nothing else to repair:
+
+::
+
+    eco before: setup_slack 1.497 setup_endpoints 0 hold_slack 0.061 hold_endpoints 0 slew_pins 0 capacitance_pins 0 antenna_nets 0 router_markers 34
+    eco: session 1, 0 cells new, resized or moved, 19 nets routed again
+    eco: session 1 stopped at pin u_sequencer/slot_lead_in\[38\]$_DFFE_PN0P_/RESET_B without access, so net net3176 is routed again
+    eco: session 2, 0 cells new, resized or moved, 20 nets routed again
+    eco: session 2 stopped at pin u_sequencer/backward_integral_shift\[2\]$_DFFE_PN0P_/RESET_B without access, so net net3173 is routed again
+    eco: session 3, 0 cells new, resized or moved, 21 nets routed again
+
+Of the 34 markers, 23 are shorts and 11 spacing misses. Thirty lie among
+``u_backward_loop/u_interpolator`` nets between 1,135 and 1,168 um in x,
+where ``net3228``, ``_2838_``, ``net3230`` and ``_3284_`` carry 26 marker
+sources. Three are met1 shorts between ``u_splice/_1031_`` and VSS at
+(868.18, 557.36) um, and one is the met4 marker of ``net3901`` at the turned
+macro. Session 3's first route came down to one marker, the short between
+``u_splice/_1031_`` and VSS, and its antenna rounds added 5 and 2 diodes and
+routed again, with two and then three markers left.
+
 Not run or not checked
 ----------------------
 

@@ -149,6 +149,21 @@ routed database of bd1ec98:
 The ECO record gives the trial's route and verdict (record "ECO stage on the
 routed database").
 
+The build of commit c956819
+---------------------------
+
+In the clean-checkout build of commit c956819 the global route stage gave
+the same figures as the trial above, and the ECO stage's extraction of the
+routed database, with sign-off's rules and cuts, found no slew or
+capacitance pin:
+
+::
+
+    eco before: setup_slack 1.497 setup_endpoints 0 hold_slack 0.061 hold_endpoints 0 slew_pins 0 capacitance_pins 0 antenna_nets 0 router_markers 34
+
+So the wire repair of the ECO stage did not come into play there. The
+router markers of that build are in the ECO record.
+
 Not run or not checked
 ----------------------
 

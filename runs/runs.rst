@@ -370,6 +370,16 @@ adjustments. Area is the core.
      - 0 router markers (12 before), 0 slew pins (20 before), converged
      - 1,776.52 x 1,183.20 (1.501:1)
      - ECO stage on the routed database
+   * - clean checkout, slow-corner resistance and scan-in ports in the global route
+     - c956819, moved to b294b01 before its ECO stage
+     - detailed route and ECO stage
+     - +1.497 (ECO extraction)
+     - 0
+     - +0.061 (ECO extraction)
+     - not read
+     - 34 router markers, 0 slew pins
+     - 1,776.52 x 1,183.20 (1.501:1)
+     - Slew on the routed wires; ECO stage on the routed database
 
 RTL freeze
 ----------

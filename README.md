@@ -20,14 +20,19 @@ routing, the DRC deck, LVS and antennas pass in all three modes on one
 layout, and all of the project's own checks pass, the clock insertion
 through the mux among them (3.443 ns against 3.5 ns).
 
-The commits after f0fc96b change the flow, and no clean-checkout run of
-the last commit has been made. A clean-checkout run of commit bd1ec98,
-which sizes the clock roots for slew and widens the global route's slew
-margin, closed those two nets but read SIGNOFF FAIL: one met1 spacing miss
-(router check and DRC deck), 20 slew pins on two other nets, and the setup
-slack 0.28 ns below the recorded figure (record "Antenna repair with the
-clock tree held"). The commit after it puts the ECO stage between the
-detailed route and the finishing stage (record "ECO stage on the routed
+The commits after f0fc96b change the flow. A clean-checkout run of commit
+bd1ec98, which sizes the clock roots for slew and widens the global route's
+slew margin, closed the two slew nets of f0fc96b but read SIGNOFF FAIL on
+one met1 spacing miss, 20 slew pins on two other nets and the setup slack
+against the recorded figure. Commit c956819 found the causes of those two
+nets in the global route (the scan-in ports held constant, and the slow
+corner's wires estimated at about half of sign-off's resistance), and
+commit 62fcf2b makes the ECO stage repair slew on the extracted wires
+(record "Slew on the routed wires"). The clean-checkout build of c956819,
+moved to b294b01 while its detailed route ran, left no slew or capacitance
+pin on the routed database (setup +1.497 ns and hold +0.061 ns by the ECO
+stage's extraction), but 34 router markers, most of them among
+u_backward_loop/u_interpolator nets (record "ECO stage on the routed
 database").
 
 ## Targets and results
@@ -97,33 +102,34 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- slew: 6 pins over 1 ns at ss on two nets in the run of f0fc96b, in
-  `signoff/pending`: the clk_bm root net (the RTL's nand2_2 combining gate
-  on three clkinv_16, 1.013 ns), which the resizer does not repair because
-  it is a clock net, and trajectory_address[12] (an o21ai_4 on 384 um,
-  1.004 ns), which the global route estimated inside its repair margin.
-  Commit bd1ec98 sizes the clock roots in the tree stage and gives the
-  global route's slew repair a 30% margin; its clean run closed both nets
-  and left 20 pins on two others, the worst a scan net with 18 diodes at
-  1.028 ns (record "Antenna repair with the clock tree held");
-- routing in the run of bd1ec98: 12 router markers among
-  u_backward_loop/u_interpolator nets and at the turned macro, one of them
-  a met1 spacing miss that sign-off's router check and the DRC deck both
-  report; the cause was not traced;
-- the met4 spacing marker at the turned macro's east edge (net3901, the
-  tie-off side of u_trajectory[2]) is back in the router's report of both
-  runs, though the DRC deck does not report it; nothing holds that tie-off
-  away from the obstruction there;
-- the ECO stage now stands between the detailed route and the finishing
-  stage, and starts a new session when its route stops on a pin without
-  access (DRT-1231); a database with nothing to repair, or whose repair
-  does not converge, goes on unchanged. On the routed database of f0fc96b
-  its route converged but hold and slew got worse, so it handed the routed
-  database on. On that of bd1ec98, with repairs only for a failing kind,
-  it left the two slew nets as they were and its route of the 12 marker
-  nets came down to one new met2 short in the same area, so it handed
-  the routed database on. No clean-checkout run with the stage in the chain has been
-  made (record "ECO stage on the routed database").
+- slew: 6 pins over 1 ns at ss on two nets in the run of f0fc96b, and 20
+  pins on two other nets in the run of bd1ec98. The scan-in net of bd1ec98
+  was left by the resizer as a constant net, and the other net's wire
+  resistance was read at about half of sign-off's. Commit c956819 frees the
+  scan-in ports for the global route's slew repair and gives that stage the
+  PDK's maximum RC resistance for the slow corner, and its build had no
+  slew or capacitance pin left on the routed database by the ECO stage's
+  extraction. Commit 62fcf2b makes the ECO stage repair slew on the
+  extracted wires. On the routed database of bd1ec98 it took the 20 pins
+  to none (record "Slew on the routed wires"). Sign-off has not yet read
+  a build with both fixes;
+- routing: 12 router markers in the run of bd1ec98 and 34 on the routed
+  database of c956819, most of them met1 shorts and spacing misses among
+  u_backward_loop/u_interpolator nets near (1,135 to 1,168, 620) um, and one
+  met1 short between u_splice/_1031_ and VSS at (868.18, 557.36) um. The
+  met4 spacing marker at the turned macro's east edge (net3901, the tie-off
+  side of u_trajectory[2]) is among them again. The cause of the crowding
+  in the interpolator, where the nets of the repair buffers net3228 and
+  net3230 carry 13 of the markers, was not traced;
+- the ECO stage stands between the detailed route and the finishing
+  stage. It repairs on the extracted wires, starts a new session when its
+  route stops on a pin without access (DRT-1231) or leaves a marker on a
+  net it kept, and hands the routed database on when there is nothing to
+  repair or the repair does not converge. On the routed database of bd1ec98
+  it converged with no marker, slew pin or antenna net left. On that of
+  c956819 its third session routed 21 nets and came down to a few markers,
+  the VSS short among them; a result with fewer markers but not none is
+  still handed on unchanged (record "ECO stage on the routed database").
 
 Known weaknesses of the project's own checks and of the bench: the mux
 simulation on the netlist has no timing checks, a fixed SRAM read delay and
