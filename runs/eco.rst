@@ -503,13 +503,30 @@ sources. Three are met1 shorts between ``u_splice/_1031_`` and VSS at
 (868.18, 557.36) um, and one is the met4 marker of ``net3901`` at the turned
 macro. Session 3's first route came down to one marker, the short between
 ``u_splice/_1031_`` and VSS, and its antenna rounds added 5 and 2 diodes and
-routed again, with two and then three markers left.
+routed again, with two and then three markers left. All three are the
+same short, so no kept net was left to route anew, and the verdict handed
+the routed database on:
+
+::
+
+    eco after: setup_slack 1.689 setup_endpoints 0 hold_slack 0.038 hold_endpoints 0 slew_pins 0 capacitance_pins 0 antenna_nets 0 router_markers 3
+    eco: not converged, 3 router markers; the routed database goes on unchanged
+
+Sign-off of that build, with the routed database as handed on, read two met1
+shorts in its router check and in LVS, the VSS short and
+``u_backward_loop/u_interpolator/_3284_`` with ``net3230`` at (1145.20,
+623.73) um, and passed every other check that applies (SIGNOFF FAIL, 26
+passed). The repaired database, with only the VSS short, was not kept, so
+sign-off did not read it.
 
 Not run or not checked
 ----------------------
 
-- No clean-checkout ``make signoff`` had run with the stage in the chain
-  when this section was written.
+- The build of commit c956819 is the only full build with the stage in
+  the chain, and its checkout was moved to b294b01 before the stage ran.
+  No clean-checkout ``make signoff`` of one commit has run with it.
+- A repaired database with fewer markers than the routed one, but not
+  none, is not kept, though it was better in every kind on c956819.
 - The session restart for markers was not seen to act, and no session ran
   into the limit of ``ECO_SESSIONS``.
 - The midpoint buffer is placed by the pins' positions, not along the

@@ -161,8 +161,10 @@ capacitance pin:
 
     eco before: setup_slack 1.497 setup_endpoints 0 hold_slack 0.061 hold_endpoints 0 slew_pins 0 capacitance_pins 0 antenna_nets 0 router_markers 34
 
-So the wire repair of the ECO stage did not come into play there. The
-router markers of that build are in the ECO record.
+So the wire repair of the ECO stage did not come into play there. Sign-off
+of that build passes its electrical check (28 of 28 items, no slew or
+capacitance miss) and its slack check (setup +1.497 ns at ss, hold
++0.022 ns). The router markers of that build are in the ECO record.
 
 Not run or not checked
 ----------------------

@@ -372,12 +372,12 @@ adjustments. Area is the core.
      - ECO stage on the routed database
    * - clean checkout, slow-corner resistance and scan-in ports in the global route
      - c956819, moved to b294b01 before its ECO stage
-     - detailed route and ECO stage
-     - +1.497 (ECO extraction)
+     - GDS and full sign-off
+     - +1.497
      - 0
-     - +0.061 (ECO extraction)
+     - +0.022
      - not read
-     - 34 router markers, 0 slew pins
+     - 0 (DRC deck), 2 met1 shorts (router check, LVS), 34 router markers
      - 1,776.52 x 1,183.20 (1.501:1)
      - Slew on the routed wires; ECO stage on the routed database
 

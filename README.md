@@ -10,30 +10,22 @@ sky130hd with six OpenRAM macros, and it carries scan.
 ![routed layout](runs/routed.png)
 
 The last release is **release 1.0** (commit dfb3d84, record "Release 1.0").
-The picture and every figure below come from the clean-checkout `make
-signoff` run of commit f0fc96b (`make picture` on its final database) unless
-a row names another run. The design is **not signed off**. The sign-off
-reads SIGNOFF OPEN on that run, 27 checks passed with `--record`, and one
-check open in `signoff/pending`: 6 pins over the 1 ns slew limit at ss on
-two nets, the clk_bm root net and one SRAM address net. Setup, hold,
-routing, the DRC deck, LVS and antennas pass in all three modes on one
-layout, and all of the project's own checks pass, the clock insertion
-through the mux among them (3.443 ns against 3.5 ns).
+The picture and the sign-off figures below come from the clean-checkout
+build of commit c956819, whose checkout was moved to commit b294b01 while
+its detailed route ran, so that the ECO stage and everything after it ran
+the scripts of b294b01 (the earlier stages have the same inputs in both).
+`make picture` was run on its final database. Its sign-off and the
+project's own checks were run side by side on that build, as `make signoff
+SIGNOFF_ARGS=--record` runs them, and `runs/signoff.csv` comes from that
+run. Rows that name another run take their figures from it. The design is
+**not signed off**. The sign-off reads SIGNOFF FAIL on that build, with 26
+checks passed and two failed, routing and LVS, both on the same two met1
+shorts, which stand in `signoff/pending`. Setup, hold, slew, capacitance,
+antennas, clocks and the DRC deck pass in all three modes on one layout.
+The slew misses of the runs of f0fc96b and bd1ec98 are closed (record "Slew
+on the routed wires").
 
-The commits after f0fc96b change the flow. A clean-checkout run of commit
-bd1ec98, which sizes the clock roots for slew and widens the global route's
-slew margin, closed the two slew nets of f0fc96b but read SIGNOFF FAIL on
-one met1 spacing miss, 20 slew pins on two other nets and the setup slack
-against the recorded figure. Commit c956819 found the causes of those two
-nets in the global route (the scan-in ports held constant, and the slow
-corner's wires estimated at about half of sign-off's resistance), and
-commit 62fcf2b makes the ECO stage repair slew on the extracted wires
-(record "Slew on the routed wires"). The clean-checkout build of c956819,
-moved to b294b01 while its detailed route ran, left no slew or capacitance
-pin on the routed database (setup +1.497 ns and hold +0.061 ns by the ECO
-stage's extraction), but 34 router markers, most of them among
-u_backward_loop/u_interpolator nets (record "ECO stage on the routed
-database").
+The later commits change only records, the README and `signoff/pending`.
 
 ## Targets and results
 
@@ -43,23 +35,23 @@ database").
 | Cells, planned size | about 35,000 | 34,005 synthesized (with register clock gates) | sign-off size |
 | Outline | about 1.5:1, die at most 2,200,000 um2 | 1.501:1, core 1,776.52 x 1,183.20 um, die 2,194,357 um2 | floorplan, sign-off goals |
 | Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
-| Setup, slow corner, final | not negative | +1.483 ns | sign-off slack |
-| Hold, all modes and corners, final | not negative | +0.010 ns | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.410 ns core, 0.342 ns clk_bm, 0.311 ns clk_cfg routed | clock report |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.443 ns (clk_ch), 3.446 ns (clk_ref) routed | clock report |
-| Clock slew at the clock pins, typical | at most 150 ps | worst 125.4 ps | sign-off clocks |
-| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; 5.976 ns (slow) and 5.962 ns (fast) at the mux output and 5.947 ns at a gated leaf on the final netlist with SDF, 53 and 54 windows and every done_irq checked | mux simulation, record "Clock mux simulation with back-annotated delays" |
-| Scan flush | every chain | 8 chains (770 x 5, 766, 632, 144), no mismatch | scan check |
+| Setup, slow corner, final | not negative | +1.497 ns | sign-off slack |
+| Hold, all modes and corners, final | not negative | +0.022 ns | sign-off slack |
+| Skew per domain, slow corner | at most 0.6 ns | 0.410 ns core, 0.342 ns clk_bm, 0.311 ns clk_cfg routed | clock report, run of f0fc96b |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.443 ns (clk_ch), 3.446 ns (clk_ref) routed | clock report, run of f0fc96b |
+| Clock slew at the clock pins, typical | at most 150 ps | within the limit, sign-off clocks passes | sign-off clocks |
+| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; 5.976 ns (slow) and 5.962 ns (fast) at the mux output and 5.947 ns at a gated leaf on the final netlist with SDF, 53 and 54 windows and every done_irq checked | mux simulation, run of f0fc96b, record "Clock mux simulation with back-annotated delays" |
+| Scan flush | every chain | 8 chains (770 x 5, 766, 632, 144), no mismatch | scan check, run of f0fc96b |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
-| Idle power, estimate | at most 15% of full load | 12.8% with extracted parasitics and propagated clocks | idle power |
+| Idle power, estimate | at most 15% of full load | 12.8% with extracted parasitics and propagated clocks | idle power, run of f0fc96b |
 | Static IR drop, estimate | at most 2% per rail | 0.03% | sign-off ir |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
-| Router, DRC and LVS | clean | sign-off's router check and the DRC deck clean, LVS clean; the router's own report keeps one met4 spacing marker at the turned macro's east edge | sign-off routing, drc, lvs |
+| Router, DRC and LVS | clean | DRC deck clean; sign-off's router check and LVS fail on 2 met1 shorts (misses); the detailed route's own report held 34 markers, which the ECO stage took to 3 on one short but did not keep | sign-off routing, drc, lvs |
 | Antenna | no net over the ratio | none over | sign-off antenna |
-| Slew, capacitance | within the limits | 6 pins over 1 ns at ss on two nets (misses, worst 1.013 ns), none at tt or ff, no capacitance miss | sign-off electrical |
+| Slew, capacitance | within the limits | none over | sign-off electrical |
 | Hand-off views, model against block | within 10 ps | within 1 ps on six arcs | view check |
-| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass with `--record`, 1 open (electrical) in `signoff/pending` | sign-off |
+| Sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass with `--record`, 2 fail (routing, lvs) on the same two shorts, now in `signoff/pending` | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view only, so they are estimates.
@@ -76,9 +68,10 @@ to GDS, and the hand-off views with their check and the integration notes
 (`doc/integration.rst`). `make signoff` builds all of it from a clean
 checkout and runs the whole sign-off on
 one layout in `fast_retry`, `background_retry` and `scan_shift` at the slow
-and fast corners, the project's own checks and the views. The run of commit
-f0fc96b took about three and a half hours at eight threads, beside other runs on the
-same machine (a run alone took 115 minutes before). RTL freeze is declared
+and fast corners, the project's own checks and the views. The build of commit
+c956819 took about four and three quarter hours to the end of its sign-off
+at eight threads, beside other runs on the same machine, three hours of it
+in the detailed route (a run alone took 115 minutes before). RTL freeze is declared
 (Runs, section RTL freeze).
 
 Closed, each with its record in `runs/`:
@@ -98,38 +91,38 @@ Closed, each with its record in `runs/`:
   antennas on the detailed wires");
 - antennas: the detailed route repairs antennas on its own wires and routes
   again in the same session, and no net is over the ratio;
-- sign-off's router check and the DRC deck: clean in the run of f0fc96b.
+- the DRC deck: clean in the runs of f0fc96b and c956819;
+- slew and capacitance: none over in the build of c956819. The global
+  route's slew repair frees the scan-in ports, which the operating SDC
+  holds constant, and estimates the slow corner's wires with the
+  resistance of the PDK's maximum RC rules, which sign-off extracts with.
+  The ECO stage repairs what is left on the extracted wires (record "Slew
+  on the routed wires").
 
 Open:
 
-- slew: 6 pins over 1 ns at ss on two nets in the run of f0fc96b, and 20
-  pins on two other nets in the run of bd1ec98. The scan-in net of bd1ec98
-  was left by the resizer as a constant net, and the other net's wire
-  resistance was read at about half of sign-off's. Commit c956819 frees the
-  scan-in ports for the global route's slew repair and gives that stage the
-  PDK's maximum RC resistance for the slow corner, and its build had no
-  slew or capacitance pin left on the routed database by the ECO stage's
-  extraction. Commit 62fcf2b makes the ECO stage repair slew on the
-  extracted wires. On the routed database of bd1ec98 it took the 20 pins
-  to none (record "Slew on the routed wires"). Sign-off has not yet read
-  a build with both fixes;
-- routing: 12 router markers in the run of bd1ec98 and 34 on the routed
-  database of c956819, most of them met1 shorts and spacing misses among
-  u_backward_loop/u_interpolator nets near (1,135 to 1,168, 620) um, and one
-  met1 short between u_splice/_1031_ and VSS at (868.18, 557.36) um. The
-  met4 spacing marker at the turned macro's east edge (net3901, the tie-off
-  side of u_trajectory[2]) is among them again. The cause of the crowding
-  in the interpolator, where the nets of the repair buffers net3228 and
-  net3230 carry 13 of the markers, was not traced;
-- the ECO stage stands between the detailed route and the finishing
-  stage. It repairs on the extracted wires, starts a new session when its
-  route stops on a pin without access (DRT-1231) or leaves a marker on a
-  net it kept, and hands the routed database on when there is nothing to
-  repair or the repair does not converge. On the routed database of bd1ec98
-  it converged with no marker, slew pin or antenna net left. On that of
-  c956819 its third session routed 21 nets and came down to a few markers,
-  the VSS short among them; a result with fewer markers but not none is
-  still handed on unchanged (record "ECO stage on the routed database").
+- routing and LVS: sign-off's router check and LVS fail on the same two
+  met1 shorts in the build of c956819, in `signoff/pending`. One is
+  u_splice/_1031_ across the VSS rail at (868.25, 557.60) um, which the
+  detailed route and all three ECO sessions left. The other is
+  u_backward_loop/u_interpolator/_3284_ with net3230 at (1145.20, 623.73)
+  um, one of the 30 markers that the detailed route left among the
+  interpolator's nets (12 in the run of bd1ec98, in the same area). The
+  met4 marker at the turned macro's east edge (net3901) is in the
+  router's own report again but not in sign-off's. The cause of the
+  crowding in the interpolator and of the VSS short was not traced;
+- the ECO stage: on the routed database of c956819 its third session took
+  the router's 34 markers to 3, all on the VSS short, with setup, hold,
+  slew and antennas kept, but a result with markers left is handed on
+  unchanged, so the 34-marker database went to the finishing stage. On
+  the routed database of bd1ec98 it converged with no marker, slew pin or
+  antenna net left (record "ECO stage on the routed database");
+- the project's own checks on the build of c956819: the mux check in RTL,
+  the engine RTL check, the views and the view check passed; the netlist
+  mux simulation, the four-state check, the scan flush, the clock report
+  and the idle-power report were still running when these figures were
+  written, so the clock, mux, scan and idle-power rows above come from
+  the run of f0fc96b.
 
 Known weaknesses of the project's own checks and of the bench: the mux
 simulation on the netlist has no timing checks, a fixed SRAM read delay and
