@@ -37,13 +37,13 @@ The later commits change only records, the README and `signoff/pending`.
 | Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
 | Setup, slow corner, final | not negative | +1.497 ns | sign-off slack |
 | Hold, all modes and corners, final | not negative | +0.022 ns | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.410 ns core, 0.342 ns clk_bm, 0.311 ns clk_cfg routed | clock report, run of f0fc96b |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.443 ns (clk_ch), 3.446 ns (clk_ref) routed | clock report, run of f0fc96b |
+| Skew per domain, slow corner | at most 0.6 ns | 0.418 ns core, 0.323 ns clk_bm, 0.307 ns clk_cfg routed | clock report |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.420 ns (clk_ch), 3.427 ns (clk_ref) routed | clock report |
 | Clock slew at the clock pins, typical | at most 150 ps | within the limit, sign-off clocks passes | sign-off clocks |
 | Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; 5.976 ns (slow) and 5.962 ns (fast) at the mux output and 5.947 ns at a gated leaf on the final netlist with SDF, 53 and 54 windows and every done_irq checked | mux simulation, run of f0fc96b, record "Clock mux simulation with back-annotated delays" |
-| Scan flush | every chain | 8 chains (770 x 5, 766, 632, 144), no mismatch | scan check, run of f0fc96b |
+| Scan flush | every chain | 8 chains (770 x 5, 766, 632, 144), no mismatch | scan check |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
-| Idle power, estimate | at most 15% of full load | 12.8% with extracted parasitics and propagated clocks | idle power, run of f0fc96b |
+| Idle power, estimate | at most 15% of full load | 12.7% with extracted parasitics and propagated clocks | idle power |
 | Static IR drop, estimate | at most 2% per rail | 0.03% | sign-off ir |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
@@ -80,7 +80,7 @@ Closed, each with its record in `runs/`:
   buffers, the trunk nets route at twice the width and spacing, the
   balances keep headroom below the latest branch, and the antenna repair
   holds every clock driver in place, so that the routed insertion stays
-  within 3.5 ns and the core skew at 0.410 ns (records "Clock tree closure"
+  within 3.5 ns and the core skew at 0.418 ns in the build of c956819 (records "Clock tree closure"
   and "Antenna repair with the clock tree held");
 - SRAM read data and setup: every cell on an SRAM port-0 net stands beside
   its pin, the floorplan check bounds those nets at 50 um, the global-route
@@ -118,11 +118,15 @@ Open:
   the routed database of bd1ec98 it converged with no marker, slew pin or
   antenna net left (record "ECO stage on the routed database");
 - the project's own checks on the build of c956819: the mux check in RTL,
-  the engine RTL check, the views and the view check passed; the netlist
-  mux simulation, the four-state check, the scan flush, the clock report
-  and the idle-power report were still running when these figures were
-  written, so the clock, mux, scan and idle-power rows above come from
-  the run of f0fc96b.
+  the engine RTL check, the views, the view check, the four-state check,
+  the scan flush, the clock report and the idle-power report passed. The
+  mux simulation on the final netlist with SDF was still running when
+  these figures were written, so the mux pulse row above comes from the
+  run of f0fc96b. A `make` of the checks that take the final database as
+  a prerequisite began to build the ECO stage again, because the ECO
+  stage's settings had gained `ECO_WIRE_BUFFER` since that make had read
+  the makefiles. It was stopped, and those checks were run with the final
+  database held as built (`make -o`).
 
 Known weaknesses of the project's own checks and of the bench: the mux
 simulation on the netlist has no timing checks, a fixed SRAM read delay and
