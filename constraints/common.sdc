@@ -133,6 +133,10 @@ if {$mode ne "scan_shift"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_acknowledge*/CLK] -to [get_pins u_ring_node/u_acknowledge_at_core/first_stage*/D]
   set_false_path -hold -from [get_pins u_ring_node/status_acknowledge*/CLK] -to [get_pins u_ring_node/u_acknowledge_at_core/first_stage*/D]
 
+  # the ring's local reset reaches the core's status handshake through a synchronizer
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_cfg_reset/second_stage*/CLK] -to [get_pins u_ring_node/u_cfg_running_at_core/first_stage*/D]
+  set_false_path -hold -from [get_pins u_cfg_reset/second_stage*/CLK] -to [get_pins u_ring_node/u_cfg_running_at_core/first_stage*/D]
+
   # the status transfer register holds still from the request toggle until
   # the acknowledge returns, so the ring side copies a stable word
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_transfer*/CLK] -to [get_pins u_ring_node/status_register*/D]

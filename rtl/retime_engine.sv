@@ -225,12 +225,14 @@ module retime_engine #(
     .reset_out_n (core_only_reset_n)
   );
 
-  reset_synchronizer u_core_stream_reset (
-    .clock       (clk_core),
-    .test_mode   (test_mode),
-    .reset_a_n   (core_reset_n),
-    .reset_b_n   (bm_reset_n),
-    .reset_out_n (core_stream_reset_n)
+  // a clk_bm reset reaches the core's stream logic only at core clock edges,
+  // since the status counters that it spares take their enables from there
+  stream_reset_synchronizer u_core_stream_reset (
+    .clock          (clk_core),
+    .test_mode      (test_mode),
+    .local_reset_n  (core_reset_n),
+    .remote_reset_n (bm_reset_n),
+    .reset_out_n    (core_stream_reset_n)
   );
 
   reset_synchronizer u_bm_only_reset (
@@ -241,12 +243,14 @@ module retime_engine #(
     .reset_out_n (bm_only_reset_n)
   );
 
-  reset_synchronizer u_bm_stream_reset (
-    .clock       (clk_bm_root),
-    .test_mode   (test_mode),
-    .reset_a_n   (core_reset_n),
-    .reset_b_n   (bm_reset_n),
-    .reset_out_n (bm_stream_reset_n)
+  // a core reset reaches the ports' stream logic only at clk_bm edges, since
+  // the ports' sector state and the buffer manager take each beat from there
+  stream_reset_synchronizer u_bm_stream_reset (
+    .clock          (clk_bm_root),
+    .test_mode      (test_mode),
+    .local_reset_n  (bm_reset_n),
+    .remote_reset_n (core_reset_n),
+    .reset_out_n    (bm_stream_reset_n)
   );
 
   reset_synchronizer u_cfg_reset (

@@ -35,7 +35,8 @@ module ring_node #(
 
   // After a core reset the clk_cfg side can still be answering the cleared
   // request for four clk_cfg cycles (200 ns), so the first transfer waits 24
-  // core cycles and never changes the transfer register under a copy.
+  // core cycles and never changes the transfer register under a copy. The
+  // same wait follows the end of a clk_cfg reset.
   localparam int STATUS_SETTLE_CYCLES = 24;
 
   logic        previous_frame;
@@ -73,6 +74,8 @@ module ring_node #(
   logic [47:0] status_held;
   logic        status_held_valid;
   logic        status_request;
+  logic        status_resend;
+  logic        cfg_running_at_core;
   logic        request_at_cfg;
   logic        status_acknowledge;
   logic        acknowledge_at_core;
@@ -226,21 +229,39 @@ module ring_node #(
 
   // status snapshot in the core, one transfer in flight, the newest one held
   assign status_counts = {sector_count, sample_count, slip_count};
-  assign status_free = (status_request == acknowledge_at_core) && (status_settle == STATUS_SETTLE_CYCLES[4:0]);
-  assign status_send = status_free & (status_capture | status_held_valid);
+  // A clk_cfg reset clears the status registers and the acknowledge. The
+  // core sees it through a synchronizer, restarts the handshake from a
+  // cleared request and, once the reset has ended and the wait has passed,
+  // sends its last snapshot again, or a newer one.
+  synchronizer u_cfg_running_at_core (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (cfg_reset_n),
+    .data_out (cfg_running_at_core)
+  );
+
+  assign status_free = (status_request == acknowledge_at_core) && (status_settle == STATUS_SETTLE_CYCLES[4:0])
+                       && cfg_running_at_core;
+  assign status_send = status_free & (status_capture | status_held_valid | status_resend);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       status_request <= 1'b0;
       status_held_valid <= 1'b1;
+      status_resend <= 1'b0;
       status_settle <= 5'd0;
     end else begin
-      if (status_settle != STATUS_SETTLE_CYCLES[4:0]) begin
+      if (!cfg_running_at_core) begin
+        status_request <= 1'b0;
+        status_resend <= 1'b1;
+        status_settle <= 5'd0;
+      end else if (status_settle != STATUS_SETTLE_CYCLES[4:0]) begin
         status_settle <= status_settle + 5'd1;
       end
       if (status_send) begin
         status_request <= ~status_request;
         status_held_valid <= 1'b0;
+        status_resend <= 1'b0;
       end else if (status_capture) begin
         status_held_valid <= 1'b1;
       end
@@ -257,9 +278,12 @@ module ring_node #(
     end
   end
 
-  // kept through a core reset, so that a copy under way never sees it change
+  // kept through a core reset, so that a copy under way never sees it change;
+  // a send that repeats the last snapshot leaves it as it is, and a core reset
+  // leaves a held snapshot to send, so the clk_cfg side never copies it before
+  // the first send after power-up
   always_ff @(posedge core_clock) begin
-    if (status_send) begin
+    if (status_send && (status_capture || status_held_valid)) begin
       status_transfer <= status_capture ? status_counts : status_held;
     end
   end

@@ -61,6 +61,11 @@ from = ["u_ring_node.update_toggle", "u_ring_node.status_request", "u_ring_node.
 reason = "configuration update and status handshake toggles"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_reset.second_stage"]
+reason = "the core restarts the status handshake while the ring's local reset is asserted"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_input_fifo.entries", "u_output_fifo.entries"]
 reason = "FIFO words are read only at entries that the synchronized write pointer shows full"
@@ -79,4 +84,4 @@ reason = "the status snapshot holds while the synchronized request is outstandin
 scheme = "reset"
 from = ["core_reset_n", "bm_reset_n", "cfg_reset_n"]
 modes = ["fast_retry", "background_retry"]
-reason = "each domain's asynchronous reset is released through its own reset synchronizer"
+reason = "each reset clears its own domain at once and reaches another domain's stream logic only through a catch flop and two flops on that domain's clock, and every release is synchronized"
