@@ -90,10 +90,10 @@ lassign [marker_nets $::env(BUILD_DIR)/route/drc.rpt] route_markers marker_nets
 set before [tally $route_markers]
 puts "eco before: $before"
 
-# The report and the result. A database that the stage cannot repair to
-# convergence is not used: the routed database goes on to the finishing
-# stage unchanged, and sign-off judges it, while the report and the log
-# give the verdict.
+# The report and the result. A repaired database goes on if it is no worse
+# than the routed one in any count and has fewer router markers. Otherwise
+# the routed database goes on to the finishing stage unchanged, and sign-off
+# judges it, while the report and the log give the verdict.
 proc hand_on {before after lines failures} {
   set report_dir $::env(BUILD_DIR)/eco
   set channel [open $report_dir/eco.rpt w]
@@ -108,7 +108,10 @@ proc hand_on {before after lines failures} {
   foreach line $lines {
     puts $channel $line
   }
-  if {$failures eq {}} {
+  if {$failures eq {} && [dict get $after router_markers] > 0} {
+    puts $channel "result: kept with [dict get $after router_markers] router markers, fewer than the routed database's [dict get $before router_markers]"
+    file rename -force $report_dir/unchecked.odb $report_dir/$::env(DESIGN_NAME).odb
+  } elseif {$failures eq {}} {
     puts $channel "result: converged"
     file rename -force $report_dir/unchecked.odb $report_dir/$::env(DESIGN_NAME).odb
   } else {
@@ -479,7 +482,9 @@ if {[catch {route_and_repair $route_args} markers]} {
   extract after
   set after [tally $markers]
   puts "eco after: $after"
-  if {$markers > 0} {
+  # Markers left by the route reject the result only if the routed
+  # database had as many, because sign-off judges whichever goes on.
+  if {$markers > 0 && $markers >= [dict get $before router_markers]} {
     lappend failures "$markers router markers"
   }
   foreach kind {setup_endpoints hold_endpoints slew_pins capacitance_pins} {
