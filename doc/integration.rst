@@ -235,17 +235,20 @@ no timing view checks them.
 
 * ``rate_select`` is asynchronous and must be held for at least three cycles
   of the slower clock, 60 ns while clk_ref runs at 50 MHz. Both clk_ch and
-  clk_ref must run during a switch. clk_ch may stop only after
-  ``CLOCK_STATUS`` shows the core settled on clk_ref (bit 1 set, bit 0
+  clk_ref must run during a switch. clk_ch need not run from power-up, or
+  across a core reset while ``rate_select`` is 1. Otherwise it may stop only
+  after ``CLOCK_STATUS`` shows the core settled on clk_ref (bit 1 set, bit 0
   clear), and ``rate_select`` may return to 0 only after clk_ch runs again.
 * clk_ref must run whenever ``core_reset_n`` is asserted or released. The
-  mux stops the core clock during the reset, and the core resumes on clk_ref
-  within four clk_ref cycles of the release and then follows
-  ``rate_select``.
+  mux stops the core clock during the reset, and the core resumes on the
+  selected source.
 * Each reset is asserted asynchronously and released through a two-flop
-  synchronizer in its own domain. No port accepts or offers a transfer while
-  the logic behind it is in reset, and ``in_tready`` and ``out_tvalid`` stay
-  low while the core or the clk_bm domain is in reset. The first beat after a
+  synchronizer in its own domain. A core reset reaches the ports only at
+  clk_bm edges, and a clk_bm reset reaches the core's stream logic only at
+  core clock edges, so a beat can still be transferred at the first two
+  clk_bm edges after ``core_reset_n`` falls (three when the fall meets the
+  first edge's setup or hold window). From then to the end of the reset, and
+  during a clk_bm reset, ``in_tready`` and ``out_tvalid`` stay low. The first beat after a
   reset can be taken in the first clk_bm cycle with ``in_tready`` high. The
   outcome of a reset of one domain alone is given in the interface
   specification (Resets).

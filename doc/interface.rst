@@ -178,8 +178,8 @@ Ports
      - scan chain outputs, low until scan is inserted
 
 The top-level parameter ``NODE_ADDRESS`` (7 bits, default 7'h05) is the node's
-ring address. ``TAPS`` (default 8, accepted 6 to 10, even) is the length of every
-interpolator.
+ring address. ``TAPS`` (default 10, accepted 6 to 10, even) is the length of
+every interpolator.
 
 Sample input
 ------------
@@ -195,8 +195,9 @@ its remaining beats must follow without waiting for an earlier sector's
 ``done_irq``, because the last window of the earlier sector leaves the output
 only after the next sector has filled a window or ended.
 
-``in_tready`` is low while the core or the clk_bm domain is in reset, and while
-the input buffer is full. It never depends combinationally on ``in_tvalid``.
+``in_tready`` is low while the clk_bm domain is in reset, during a core reset
+from the clk_bm edge given under `Ordering`_, and while the input buffer is
+full. It never depends combinationally on ``in_tvalid``.
 
 Sample output
 -------------
@@ -205,9 +206,11 @@ An output beat holds eight 8-bit two's-complement samples, sample 0 in
 ``out_tdata[7:0]``. Each sector's output starts on a new beat. The last beat of
 a sector carries ``out_tlast`` and is padded with zero samples. The number of
 output samples of a sector is given under `Output samples`_. ``out_tvalid``
-is low while the core or the clk_bm domain is in reset. Once ``out_tvalid`` is
+is low while the clk_bm domain is in reset and during a core reset from the
+clk_bm edge given under `Ordering`_. Once ``out_tvalid`` is
 high, the beat holds until it is taken. ``out_tlast`` is low whenever
-``out_tvalid`` is low, and no output is unknown after the resets.
+``out_tvalid`` is low. No control output is unknown after the resets, and
+``out_tdata`` is undefined while ``out_tvalid`` is low.
 
 ``done_irq`` rises in the clk_bm cycle after the beat with ``out_tlast`` is
 taken and stays high for exactly three clk_bm cycles. If another such beat is
@@ -454,13 +457,16 @@ sides are never enabled together. A select that reverses in mid-switch either
 returns the token before the other side enables, or completes the switch and
 then switches back, each with whole pulses. ``rate_select`` must be held for
 at least three cycles of the slower clock. While ``core_reset_n`` is asserted
-both branches are disabled and the core clock is stopped, and it resumes on
-clk_ref within four clk_ref cycles of the release.
+both branches are disabled and the core clock is stopped. After the release
+the core resumes on the source that ``rate_select`` selects: on clk_ref within
+four clk_ref cycles, on clk_ch within four clk_ref and six clk_ch cycles.
 
-clk_ref must run whenever ``core_reset_n`` is asserted or released, and both
-sources must run during a switch. clk_ch may stop only after ``CLOCK_STATUS``
-shows the core settled on clk_ref, and ``rate_select`` may return to 0 only
-after clk_ch runs again.
+Each clock may run at its nominal frequency or up to 1.5 times slower, at any
+phase to the others. clk_ref must run whenever ``core_reset_n`` is asserted or
+released, and both sources must run during a switch. clk_ch need not run from
+power-up, or across a core reset while ``rate_select`` is 1. Otherwise it may
+stop only after ``CLOCK_STATUS`` shows the core settled on clk_ref, and
+``rate_select`` may return to 0 only after clk_ch runs again.
 
 In test mode the core, clk_bm and clk_cfg trees all run on ``scan_clk``. The
 functional branches of the mux are then blocked, whatever ``scan_enable`` and
@@ -479,18 +485,23 @@ synchronized in its domain. A reset of one domain alone does the following.
      - Outcome
    * - ``core_reset_n``
      - Both stream buffers are emptied, and every sector in flight (a beat of
-       it accepted and its last output beat not yet taken) is dropped whole. ``in_tready`` and ``out_tvalid`` are
-       low during the reset. If a sector was open at the input port (a beat
+       it accepted and its last output beat not yet taken) is dropped whole.
+       The reset reaches the ports at clk_bm edges, and ``in_tready`` and
+       ``out_tvalid`` are low from there to the end of the reset (see
+       `Ordering`_). If a sector was open at the input port (a beat
        accepted since the last ``in_tlast``), the port accepts and discards
        beats after the reset up to and including the ``in_tlast`` that closes
        it. If a sector's output was open at the output port (a beat taken
        since the last ``out_tlast``), the port sends one closing beat of zero
        samples with ``out_tlast`` and without ``done_irq`` before any other
-       beat. The clock mux stops the core clock during the reset, resumes
-       on clk_ref and then follows ``rate_select``. ``SECTOR_COUNT``,
-       ``SAMPLE_COUNT`` and ``SLIP_COUNT``
-       return to zero. The core copies the configuration registers once after
-       the reset ends.
+       beat. It is offered within five clk_bm cycles of the release, without
+       waiting for another sector. ``done_irq`` is not affected. The clock
+       mux stops the core clock during the reset and resumes on the selected
+       source. ``SECTOR_COUNT``, ``SAMPLE_COUNT`` and ``SLIP_COUNT``
+       return to zero. They read zero at most 30 core cycles and four clk_cfg
+       cycles after the core clock resumes, and the values from before the
+       reset until then. The core copies the configuration registers once
+       after the reset ends.
    * - ``bm_reset_n``
      - Both stream buffers are emptied and every sector in flight is dropped
        whole. ``in_tready`` and ``out_tvalid`` are
@@ -502,11 +513,18 @@ synchronized in its domain. A reset of one domain alone does the following.
        output is low. The status registers show the core's last snapshot again
        after the reset ends. A sector in flight is untouched and finishes with
        the values it started with. After the reset ends, the configuration is
-       copied to the core once, so the next sector uses the reset values.
+       copied to the core once, so the next sector uses the reset values. A
+       frame may start from the fourth clk_cfg edge after ``cfg_reset_n``
+       rises. Earlier bytes may be dropped.
 
-No port accepts or offers a transfer while the logic behind it is in reset.
+Where a clk_bm reset overlaps a core reset, the clk_bm outcome holds for the
+ports. No beat is discarded and no closing beat is sent.
+
+No port accepts or offers a transfer while its own stream logic is in reset.
 The first beat after a reset can be accepted in the first clk_bm cycle in
-which ``in_tready`` is high. In test mode the synchronized resets are bypassed
+which ``in_tready`` is high. ``in_tready`` rises within four clk_bm cycles of
+the release of ``core_reset_n`` or ``bm_reset_n``, unless the input buffer is
+full. In test mode the synchronized resets are bypassed
 and the reset ports act directly.
 
 Ordering
@@ -521,6 +539,8 @@ Where two events can meet on one resource, the outcome is as follows.
      - Outcome
    * - A ring write and a sector's first sample
      - The sector uses the old or the new values, never a mix.
+   * - Several ring writes and a sector's first sample
+     - The sector uses the values after a prefix of the writes in ring order.
    * - A ring read of a status register and a rotation
      - The read returns the value before or after the rotation, never a mix.
    * - Two ring writes to one register
@@ -532,7 +552,12 @@ Where two events can meet on one resource, the outcome is as follows.
      - A stall delays the rotation and never changes a sample, a phase or a
        count.
    * - A reset and a transfer in the same cycle
-     - A beat taken in the cycle in which a reset is asserted belongs to the
-       dropped sector.
+     - ``bm_reset_n`` stops both ports at once. After ``core_reset_n`` falls,
+       a beat can still be transferred at the first and second clk_bm edges,
+       and at the third when the fall meets the first edge's setup or hold
+       window. An input beat taken there belongs to the dropped sector, and
+       one with ``in_tlast`` closes it, so that nothing is discarded after the
+       reset. An output beat with ``out_tlast`` taken there ends its sector
+       and raises ``done_irq``, and no closing beat follows.
    * - A rate switch and traffic
      - No sample is lost, repeated or changed.

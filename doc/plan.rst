@@ -39,6 +39,10 @@ Units
    * - ``synchronizer``, ``reset_synchronizer``
      - any
      - two-flop chains
+   * - ``stream_reset_synchronizer``
+     - core, clk_bm
+     - stream reset of one domain, with the other domain's reset caught and
+       passed through two flops
    * - ``window_memory``, ``trajectory_memory``
      - core, ungated
      - wrappers of the 1024x8 and 512x32 macros with the read-data register
@@ -130,9 +134,11 @@ when all three are finished.
 The forward loop finishes a window's last TAPS/2 positions only when the next
 window's first samples arrive, or the TAPS/2 zero samples that follow a
 sector's last sample. The backward pass of a window starts when its seed is
-known. A sector of N samples takes about (floor(N/1024) + 2) x 1,024 cycles
-plus its last window's length, 42,100 cycles for 40,000 samples, within the
-44,000 that 1.10 cycles per sample allow.
+known. From its first input beat accepted to its last output beat taken, with
+both streams at full rate, a sector of N samples takes about
+(floor(N/1024) + 2) x 1,024 cycles plus its last window's length, 42,100
+cycles for 40,000 samples, within the 44,000 that 1.10 cycles per sample
+allow.
 
 Phase loops
 -----------
@@ -156,10 +162,19 @@ traffic.
    * - 4
      - loop filter and phase accumulator update
 
-The reset gains (proportional shift 2, integral shift 3) and threshold (1,280)
-lock the loop within 1,000 samples for bit periods from 0.998 to 1.002 samples
-in the model's own checks. The backward loop keeps the forward frequency's
-sign, because both time and phase are reversed.
+The loop counts as locked at the first position from which every sampling
+instant lies within 0.1 sample of a bit centre. In the model's own checks the
+reset gains (proportional shift 2, integral shift 3) and threshold (1,280)
+lock it within 1,000 samples on noiseless 3,000-sample PR4 sectors at TAPS 8,
+for bit periods of 0.998, 1.0 and 1.002 samples and start phases of 0.2 and
+0.8 sample. The model's lock-time sweep (``model/lock_time.py``) takes 40
+start phases from 0 to 0.975 sample. On 6,000-sample PR4 sectors at TAPS 10
+and the same bit periods, the latest lock is at position 2,736 (bit period
+1.0, start phase 0.4). With NRZ input (amplitude 20, no noise) at TAPS 6 and
+bit period 1.0019, one 20,000-sample sector was still outside the tolerance
+at position 19,744, and a sector gave up to 14 output samples more than it
+had bits. The backward loop keeps the forward frequency's sign, because both
+time and phase are reversed.
 
 Clocks
 ------
@@ -262,13 +277,16 @@ Crossings
    * - configuration registers to the core
      - held in clk_cfg, copied on a synchronized update toggle
    * - status to clk_cfg
-     - snapshot held in the core under a request and acknowledge toggle
+     - snapshot held in the core under a request and acknowledge toggle, sent
+       again after a clk_cfg reset, which the core sees through a synchronizer
    * - ``CLOCK_STATUS``
      - the mux's two enables through synchronizers into clk_cfg
    * - ``rate_select`` and the mux token
      - synchronizers on each source
    * - resets
-     - asynchronous assertion, release through ``reset_synchronizer``
+     - asynchronous assertion in the own domain and release through
+       ``reset_synchronizer``, and into the other domain's stream logic at its
+       clock edges through ``stream_reset_synchronizer``
 
 Floorplan
 ---------

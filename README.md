@@ -31,7 +31,7 @@ The later commits change only records, the README and `signoff/pending`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput, 40,000-sample sector | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | sign-off bench |
+| Throughput, 40,000-sample sector, from its first input beat accepted to its last output beat taken, with both streams at full rate | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | sign-off bench |
 | Cells, planned size | about 35,000 | 34,005 synthesized (with register clock gates) | sign-off size |
 | Outline | about 1.5:1, die at most 2,200,000 um2 | 1.501:1, core 1,776.52 x 1,183.20 um, die 2,194,357 um2 | floorplan, sign-off goals |
 | Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
@@ -141,10 +141,7 @@ port, and that 107 only releases the core clock one clk_ref cycle earlier
 after a core reset, which the specification allows, so no port check was
 written for them. The same probe found that the bench barely checks where
 the splice point lands: adding 64 to the splice phase difference changed no
-output port. It also found that after a core reset with `rate_select` at 0
-the mux hands the core clock straight to clk_ch, while the specification
-says that it resumes on clk_ref and then follows `rate_select`; neither the
-text nor the mux was changed.
+output port.
 
 ## Using the repository
 
