@@ -25,7 +25,7 @@ early_check: $(BUILD)/global_place/$(DESIGN_NAME).odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # the CI run stops after global placement
-ci: generated_check model_check mux_check xcheck function_check
+ci: generated_check model_check mux_check xcheck reset_check function_check
 	$(MAKE) global_place
 	$(MAKE) check_floorplan CHECKED_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
 	$(MAKE) scan_check SCAN_DB=$(BUILD)/global_place/$(DESIGN_NAME).odb
@@ -35,7 +35,7 @@ ci: generated_check model_check mux_check xcheck function_check
 # a failing check does not stop the others, and the target fails at the end;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 FINAL_DB = $(BUILD)/final/$(DESIGN_NAME).odb
-OWN_CHECKS = mux_check mux_engine_check mux_netlist_check xcheck scan_check clock_report idle_power views view_check
+OWN_CHECKS = mux_check mux_engine_check mux_netlist_check xcheck reset_check scan_check clock_report idle_power views view_check
 signoff: $(FINAL_DB) $(BUILD)/final/$(DESIGN_NAME).gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \

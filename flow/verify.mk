@@ -1,8 +1,14 @@
-.PHONY: xcheck scan_check mux_netlist_check mux_engine_check
+.PHONY: xcheck reset_check scan_check mux_netlist_check mux_engine_check
 
 # four-state reset check of the rtl, three release orders
 xcheck:
 	tests/xcheck/run.sh
+
+# the bench's reset crossing tests, with the checks that look inside the
+# design; RESET_ARGS=--broken runs them on resets that assert at once into the
+# other domain and a ring node that does not resend its status, and must fail
+reset_check:
+	tests/resets/run.sh $(RESET_ARGS)
 
 # scan flush of a placed or routed database
 SCAN_DB ?= $(BUILD)/place/$(DESIGN_NAME).odb

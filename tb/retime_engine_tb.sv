@@ -14,6 +14,8 @@ module retime_engine_tb;
 
   // a capture reaches the register file within 8 clk_cfg cycles, plus one for sampling
   localparam real CAPTURE_LATENCY = 9 * CFG_PERIOD;
+  // the status registers hold the core's last snapshot again this long after a clk_cfg reset ends
+  localparam real STATUS_RESTORE = 20 * CFG_PERIOD;
   // a write reaches the core within 4 clk_cfg and 4 core cycles
   localparam real CONFIG_MARGIN = 8 * CFG_PERIOD;
   localparam real COPY_MARGIN = 12 * CFG_PERIOD;
@@ -156,6 +158,10 @@ module retime_engine_tb;
   int readback_spacing = 0;
   bit resend_dropped = 1'b0;
   int ring_traffic = 0;
+  // sectors of the case that the run sends, by length, and how often the list is sent
+  int shortest_sector = 1;
+  int longest_sector = 1 << 30;
+  int case_repeats = 1;
 
   // case data
   logic [64:0] input_beats [MAX_BEATS];
@@ -211,9 +217,13 @@ module retime_engine_tb;
   int beats_checked = 0;
   int sectors_matched = 0;
   int attempts_dropped = 0;
+  int late_input_beats = 0;
+  int late_output_beats = 0;
 
   // reset and clock state
   bit channel_running = 1'b1;
+  int core_edges_left = 0;
+  bit core_ports_closed = 1'b0;
   realtime core_assert_time = 0.0;
   realtime core_release_time = NEVER;
   realtime cfg_assert_time = 0.0;
@@ -443,7 +453,6 @@ module retime_engine_tb;
         core_assert_time = $realtime;
         core_release_time = NEVER;
         core_epoch++;
-        drop_in_flight();
         clock_expect = 2'b10;
         clock_idle_allowed = 1'b1;
         clock_valid_from = $realtime + CLOCK_SETTLE;
@@ -526,7 +535,8 @@ module retime_engine_tb;
     beat = input_beats[sector_input_first[attempt_sector[a]] + driver_beat];
     if (!attempt_started[a]) begin
       attempt_started[a] = 1'b1;
-      attempt_epoch[a] = core_epoch;
+      // a sector that starts while the core reset is on its way to the ports never reaches the core
+      attempt_epoch[a] = core_edges_left > 0 ? core_epoch - 1 : core_epoch;
       attempt_first_cycle[a] = channel_cycles;
     end
     attempt_beats[a]++;
@@ -574,12 +584,58 @@ module retime_engine_tb;
     end
   endfunction
 
+  // beats still pass at the first two clk_bm edges after core_reset_n falls, and the sectors
+  // in flight after the second are dropped
+  always @(negedge core_reset_n) if (core_edges_left == 0) core_edges_left = 2;
+
   always @(posedge bm_clock) begin
     if (checking) begin
-      if (in_tvalid && in_tready) note_input_beat();
-      if (out_tvalid && out_tready && !closing_due && core_reset_n && bm_reset_n) check_output_beat();
+      if (in_tvalid && in_tready) begin
+        note_input_beat();
+        if (core_edges_left > 0) begin
+          late_input_beats++;
+          if (in_tlast) note("in_tlast taken after core_reset_n fell");
+        end
+      end
+      if (out_tvalid && out_tready && !closing_due && !core_ports_closed && bm_reset_n) begin
+        check_output_beat();
+        if (core_edges_left > 0) begin
+          late_output_beats++;
+          if (out_tlast) note("out_tlast taken after core_reset_n fell");
+        end
+      end
     end
+    if (core_edges_left > 0) begin
+      core_edges_left--;
+      if (core_edges_left == 0) begin
+        core_ports_closed = 1'b1;
+        drop_in_flight();
+      end
+    end
+    if (core_reset_n && core_edges_left == 0) core_ports_closed = 1'b0;
   end
+
+  // The status counters' enables come from core flops, so they move only in the time step of
+  // a core clock edge. A clk_bm reset must reach them through core edges too, and only
+  // core_reset_n acts on them at once. Test mode is left out, because its resets act directly.
+  // The check looks inside the design, so only the reset check's own build defines
+  // INTERNAL_PROBES.
+`ifdef INTERNAL_PROBES
+  realtime core_edge_time = -1.0;
+
+  always @(posedge dut.clk_core) core_edge_time = $realtime;
+
+  always @(dut.u_sequencer.sector_end_write or dut.u_sequencer.accept or dut.u_sequencer.first_sample
+           or dut.u_sequencer.rotate or dut.u_sequencer.status_capture
+           or dut.u_packer.fifo_valid or dut.u_output_fifo.write_ready) begin
+    if (checking && !test_mode && core_reset_n)
+      assert ($realtime == core_edge_time)
+      else fail($sformatf("status enables moved between core clock edges: sector_end_write %b accept %b first_sample %b rotate %b status_capture %b packer valid %b output buffer ready %b",
+                          dut.u_sequencer.sector_end_write, dut.u_sequencer.accept, dut.u_sequencer.first_sample,
+                          dut.u_sequencer.rotate, dut.u_sequencer.status_capture, dut.u_packer.fifo_valid,
+                          dut.u_output_fifo.write_ready));
+  end
+`endif
 
   // input stream
 
@@ -745,9 +801,14 @@ module retime_engine_tb;
     int high;
     int slip_limit;
     logic [15:0] expected;
+    real zeros_due;
 
+    // After a core reset the registers show older values until the zeros arrive, 30 core cycles
+    // and 4 clk_cfg cycles after the core clock resumes, which takes up to 4 clk_ref and 6 clk_ch
+    // cycles. The core cycles are counted at the slower clk_ref, plus a clk_cfg cycle for sampling.
+    zeros_due = 34 * REFERENCE_PERIOD + 6 * channel_period + 5 * CFG_PERIOD;
     if (!core_reset_n || core_assert_time >= started - CAPTURE_LATENCY
-        || core_release_time >= started - CAPTURE_LATENCY) begin
+        || core_release_time >= started - zeros_due) begin
       reads_skipped++;
       return;
     end
@@ -758,8 +819,10 @@ module retime_engine_tb;
       if (attempt_epoch[a] == core_epoch && attempt_done[a]
           && attempt_done_time[a] <= started - CAPTURE_LATENCY)
         settled = a;
-    // the end capture falls somewhere between in_tlast and the last beat taken
-    cfg_zero = settled >= 0 && cfg_assert_time > attempt_closed_time[settled];
+    // the end capture falls somewhere between in_tlast and the last beat taken, and a clk_cfg
+    // reset clears the registers until the core sends its snapshot again
+    cfg_zero = settled >= 0 && cfg_assert_time > attempt_closed_time[settled]
+               && started < cfg_release_time + STATUS_RESTORE;
     zero_allowed = settled < 0 || cfg_zero;
 
     candidates = 1'b0;
@@ -1168,6 +1231,143 @@ module retime_engine_tb;
     end
   endtask
 
+  // status registers across a clk_cfg reset, with the core idle after each sector
+  task automatic read_counts(output logic [15:0] values [$], output realtime started);
+    ring_send('{read_frame(SECTOR_COUNT), read_frame(SAMPLE_COUNT)}, values, started);
+  endtask
+
+  task automatic status_cfg_resets();
+    for (int a = 1; a < attempt_count; a++) attempt_hold[a] = 1'b1;
+    while (!traffic_enabled) bm_step();
+    for (int a = 0; a < attempt_count; a++) begin
+      logic [15:0] earlier [$];
+      logic [15:0] later [$];
+      realtime earlier_started;
+      realtime later_started;
+      int width;
+
+      attempt_hold[a] = 1'b0;
+      wait_sectors_finished(a);
+      ring_acquire();
+      read_counts(earlier, earlier_started);
+      width = $urandom_range(20, 2000);
+      pulse_reset(CFG, width, -1);
+      repeat (20) @(posedge cfg_clock);
+      read_counts(later, later_started);
+      ring_release();
+
+      if (later[0] !== earlier[0] || later[1] !== earlier[1])
+        fail($sformatf("SECTOR_COUNT %04h and SAMPLE_COUNT %04h after a %0d ns clk_cfg reset, %04h and %04h before",
+                       later[0], later[1], width, earlier[0], earlier[1]));
+      check_read(read_frame(SECTOR_COUNT), earlier[0], earlier_started);
+      check_read(read_frame(SAMPLE_COUNT), earlier[1], earlier_started);
+      note($sformatf("sector %0d: SECTOR_COUNT %0d and SAMPLE_COUNT %0d kept through a %0d ns clk_cfg reset",
+                     attempt_sector[a], earlier[0], earlier[1], width));
+    end
+  endtask
+
+  // core resets that fall shortly before a clk_bm edge while both streams move
+  task automatic reset_edge_events();
+    int next;
+    while (!traffic_enabled) bm_step();
+    for (int r = 0; r < 6; r++) begin
+      int flowing;
+      real lead;
+
+      flowing = beats_checked + $urandom_range(4, 60);
+      while (beats_checked < flowing) bm_step();
+
+      // aim at beats on both ports, or at a last beat that is surely or only perhaps taken
+      forever begin
+        @(posedge bm_clock);
+        #4.0;
+        if (output_attempt >= attempt_count) fail("the reset_edges run ran out of sectors");
+        if (r % 3 == 0 && in_tvalid && in_tready && out_tvalid) break;
+        if (r == 1 && out_tvalid && out_tlast && out_tready) break;
+        if (r == 2 && in_tvalid && in_tlast && in_tready) break;
+        if (r == 4 && out_tvalid && out_tlast) break;
+        if (r == 5 && in_tvalid && in_tlast) break;
+      end
+      lead = $urandom_range(500, 6000) / 1000.0;
+      #(BM_PERIOD - 4.0 - lead);
+      assert_reset(CORE);
+      #($urandom_range(1000, 60000) / 1000.0);
+      release_reset(CORE);
+    end
+
+    // the next sector sent after the last reset comes out whole
+    while (core_edges_left > 0) bm_step();
+    next = 0;
+    while (next < attempt_count && attempt_started[next]) next++;
+    if (next >= attempt_count) fail("no sector is left to send after the resets");
+    while (!attempt_done[next] && !attempt_dropped[next]) bm_step();
+    if (attempt_dropped[next]) fail($sformatf("attempt %0d after the resets was dropped", next));
+    note($sformatf("sector %0d (attempt %0d) came out whole after the resets", attempt_sector[next], next));
+  endtask
+
+  // clk_bm resets inside a core cycle in which a status counter is enabled
+`ifdef INTERNAL_PROBES
+  realtime bm_edge_time = 0.0;
+
+  always @(posedge bm_clock) bm_edge_time = $realtime;
+
+  task automatic assert_in_core_cycle(input int kind, input string cycle);
+    realtime cycle_start;
+    real delay;
+    real phase;
+    cycle_start = core_edge_time;
+    if (cycle_start != $realtime) fail({"the ", cycle, " cycle did not start at a core clock edge"});
+
+    // the moment is kept 0.5 ns clear of the core edges and of the clk_bm edges
+    do begin
+      delay = $urandom_range(500, int'(channel_period * 1000.0) - 500) / 1000.0;
+      phase = $realtime + delay - bm_edge_time;
+      while (phase >= BM_PERIOD) phase -= BM_PERIOD;
+    end while (phase < 0.5 || phase > BM_PERIOD - 0.5);
+    #(delay);
+    if (core_edge_time != cycle_start) fail({"a core clock edge came before the reset in the ", cycle, " cycle"});
+    note({"reset in the ", cycle, " cycle"});
+    assert_reset(kind);
+  endtask
+
+  task automatic status_enable_events();
+    while (!traffic_enabled) bm_step();
+    for (int r = 0; r < 6; r++) begin
+      int flowing;
+
+      flowing = beats_checked + $urandom_range(4, 60);
+      while (beats_checked < flowing) bm_step();
+      case (r)
+        1, 4: begin
+          @(posedge dut.u_sequencer.rotate);
+          assert_in_core_cycle(BM, "window rotation");
+        end
+        3: begin
+          @(posedge dut.u_sequencer.accept iff dut.u_sequencer.first_sample);
+          assert_in_core_cycle(BM, "first sample");
+        end
+        default: begin
+          @(posedge dut.u_sequencer.sector_end_write);
+          assert_in_core_cycle(BM, "last output beat write");
+        end
+      endcase
+      #($urandom_range(100, 400));
+      release_reset(BM);
+
+      // and at a moment of no interest
+      if (r % 2 == 1) begin
+        flowing = beats_checked + $urandom_range(4, 60);
+        while (beats_checked < flowing) bm_step();
+        pulse_reset(BM, $urandom_range(100, 400), -1);
+      end
+    end
+  endtask
+`else
+  task automatic status_enable_events();
+    fail("the status_enables test needs a build with INTERNAL_PROBES");
+  endtask
+`endif
+
   task automatic run_scenario();
     case (test_name)
       "reset_core": stream_resets(CORE);
@@ -1182,6 +1382,9 @@ module retime_engine_tb;
         scenario_done = 1'b1;
         scan_events();
       end
+      "status_cfg_reset": status_cfg_resets();
+      "reset_edges": reset_edge_events();
+      "status_enables": status_enable_events();
       default: ;
     endcase
     scenario_done = 1'b1;
@@ -1272,13 +1475,36 @@ module retime_engine_tb;
         output_stall_percent = 10;
         ring_traffic = 1;
       end
+      "status_cfg_reset": begin
+        case_name = "lengths";
+        longest_sector = 2500;
+      end
+      "reset_edges": begin
+        case_name = "resets";
+        shortest_sector = 1500;
+        longest_sector = 4000;
+        case_repeats = 2;
+        resend_dropped = 1'b1;
+        output_stall_percent = 50;
+      end
+      "status_enables": begin
+        case_name = "resets";
+        case_repeats = 2;
+        resend_dropped = 1'b1;
+        output_stall_percent = 10;
+        ring_traffic = 1;
+      end
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("test %s, seed %0d, clk_ch period %0.3f ns", test_name, seed, channel_period));
 
     load_cases();
     if (bench_failed) return;
-    for (int s = 0; s < sector_total; s++) queue_attempt(s);
+    for (int r = 0; r < case_repeats; r++)
+      for (int s = 0; s < sector_total; s++)
+        if (sector_samples[s] >= shortest_sector && sector_samples[s] <= longest_sector) queue_attempt(s);
+    if (attempt_count == 0) fail($sformatf("no sector of case %s holds %0d to %0d samples",
+                                           case_name, shortest_sector, longest_sector));
     for (int i = 0; i < 3; i++) shadow[i] = reset_value(i);
     clock_expect = rate_select ? 2'b10 : 2'b01;
 
@@ -1342,6 +1568,7 @@ module retime_engine_tb;
     if (!bench_failed) begin
       $display("%0d sectors and %0d output beats matched, %0d sectors dropped by resets",
                sectors_matched, beats_checked, attempts_dropped);
+      $display("%0d input and %0d output beats passed after core_reset_n fell", late_input_beats, late_output_beats);
       $display("counter reads: %0d exact, %0d within the possible values, %0d beside a core reset",
                reads_exact, reads_ranged, reads_skipped);
       $display("%0d settled CLOCK_STATUS reads, %0d rate_select changes", clock_reads, switches);

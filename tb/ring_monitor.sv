@@ -30,6 +30,7 @@ module ring_monitor (
   int reads = 0;
   logic [15:0] value = '0;
   logic failure = 1'b0;
+  logic reset_pulsed = 1'b0;
 
   assign read_count = reads;
   assign read_value = value;
@@ -41,10 +42,16 @@ module ring_monitor (
     failure = 1'b1;
   endfunction
 
+  // a reset shorter than a cycle still clears the node, which its synchronizer then holds
+  always @(negedge reset_n) reset_pulsed = 1'b1;
+
   always @(posedge clock) begin
+    logic in_reset;
+    in_reset = !reset_n || reset_pulsed;
+    reset_pulsed = 1'b0;
     edges++;
 
-    if (!reset_n) begin
+    if (in_reset) begin
       if (edges > SETTLE_EDGES && (out_data !== 8'h00 || out_frame !== 1'b0))
         report($sformatf("ring output is %02h frame %b during the cfg reset", out_data, out_frame));
       grace = release_edges;
@@ -71,13 +78,13 @@ module ring_monitor (
     end
 
     // byte position of the byte taken at this edge
-    if (reset_n && in_frame) begin
+    if (!in_reset && in_frame) begin
       position = previous_frame ? (previous_position + 1) % 4 : 0;
       if (position == 0) frame_read = in_data[7:1] == NODE_ADDRESS && !in_data[0];
     end
     previous_position = position;
     previous_read = frame_read;
-    previous_frame = reset_n ? in_frame : 1'b0;
+    previous_frame = in_reset ? 1'b0 : in_frame;
     previous_data = in_data;
   end
 

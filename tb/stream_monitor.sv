@@ -17,11 +17,14 @@ module stream_monitor (
 
   // outputs are judged only after the reset has acted
   localparam int SETTLE_EDGES = 8;
+  // beats still pass at the first two clk_bm edges after core_reset_n falls
+  localparam int CORE_RESET_EDGES = 2;
 
   int edges = 0;
   realtime edge_time = 0.0;
-  realtime core_assert_time = -1.0;
   realtime bm_assert_time = -1.0;
+  int core_edges_left = 0;
+  logic core_closed = 1'b0;
   logic output_open = 1'b0;
   logic closing = 1'b0;
   logic held = 1'b0;
@@ -39,31 +42,30 @@ module stream_monitor (
     failure = 1'b1;
   endfunction
 
-  always @(negedge core_reset_n) core_assert_time = $realtime;
+  always @(negedge core_reset_n) if (core_edges_left == 0) core_edges_left = CORE_RESET_EDGES;
   always @(negedge bm_reset_n) bm_assert_time = $realtime;
 
   always @(posedge clock) begin
-    logic core_event;
     logic bm_event;
-    logic in_reset;
+    logic closed;
+    logic landed;
     logic taken;
     logic done_expected;
 
-    core_event = core_assert_time > edge_time;
     bm_event = bm_assert_time > edge_time;
-    in_reset = !core_reset_n || !bm_reset_n;
+    closed = core_closed || !bm_reset_n || bm_event;
     edge_time = $realtime;
     edges++;
 
     if (edges > SETTLE_EDGES) begin
       // ports closed in reset
-      if (in_reset && in_tready !== 1'b0)
-        report("in_tready is high while a reset is asserted");
-      if (in_reset && out_tvalid !== 1'b0)
-        report("out_tvalid is high while a reset is asserted");
+      if (closed && in_tready !== 1'b0)
+        report("in_tready is high while a reset holds the input port");
+      if (closed && out_tvalid !== 1'b0)
+        report("out_tvalid is high while a reset holds the output port");
 
       // offered beat holds
-      if (held && !core_event && !bm_event && !in_reset) begin
+      if (held && !closed) begin
         if (out_tvalid !== 1'b1)
           report($sformatf("out_tvalid fell before beat %017h was taken", held_beat));
         else if ({out_tlast, out_tdata} !== held_beat)
@@ -78,7 +80,7 @@ module stream_monitor (
                          done_irq, done_expected, done_left));
     end
 
-    taken = out_tvalid && out_tready && !in_reset;
+    taken = out_tvalid && out_tready && !closed;
 
     if (done_left > 0) done_left--;
 
@@ -94,32 +96,38 @@ module stream_monitor (
       if (out_tlast) done_left = 3;
     end
 
-    // reset outcomes at the output port
+    // the core reset reaches the ports after the transfers of its second edge
+    landed = 1'b0;
+    if (core_edges_left > 0) begin
+      core_edges_left--;
+      if (core_edges_left == 0) begin
+        landed = 1'b1;
+        core_closed = 1'b1;
+        if (output_open) closing = 1'b1;
+      end
+    end
+    if (core_reset_n && core_edges_left == 0) core_closed = 1'b0;
+
+    // a clk_bm reset forgets the open sector and the pulse
     if (bm_event || !bm_reset_n) begin
       output_open = 1'b0;
       closing = 1'b0;
       done_left = 0;
-    end else if (core_event && output_open) begin
-      closing = 1'b1;
     end
 
-    held = out_tvalid && !out_tready && !in_reset;
+    held = out_tvalid && !out_tready && !closed && !landed;
     held_beat = {out_tlast, out_tdata};
     closing_registered <= closing;
   end
 
-  // in_tvalid changes 1 ns after each edge, so in_tready is sampled on both sides of that
-  initial forever begin
-    logic earlier_ready;
-    realtime start;
-    @(posedge clock);
-    start = $realtime;
-    #0.5;
-    earlier_ready = in_tready;
-    #1.0;
-    if (edges > SETTLE_EDGES && core_reset_n && bm_reset_n && in_tready !== earlier_ready
-        && core_assert_time < start && bm_assert_time < start)
-      report($sformatf("in_tready changed from %b to %b between clock edges", earlier_ready, in_tready));
+  // Outputs come from clk_bm flops, so in zero-delay simulation they move in
+  // the time step of a rising edge. Only bm_reset_n may move them between
+  // edges. A move at the in_tvalid drive time also shows a combinational path
+  // from in_tvalid to in_tready.
+  always @(in_tready or out_tvalid or out_tlast or out_tdata or done_irq) begin
+    if (edges > SETTLE_EDGES && bm_reset_n && $realtime != edge_time)
+      report($sformatf("stream outputs moved between clk_bm edges: in_tready %b out_tvalid %b out_tlast %b done_irq %b",
+                       in_tready, out_tvalid, out_tlast, done_irq));
   end
 
 endmodule

@@ -1,0 +1,30 @@
+// Behavioural models of the library cells that the rtl instantiates, because
+// the PDK's cell models do not build in this simulator.
+
+module sky130_fd_sc_hd__clkinv_2 (input wire A, output wire Y);
+  assign Y = ~A;
+endmodule
+
+module sky130_fd_sc_hd__inv_1 (input wire A, output wire Y);
+  assign Y = ~A;
+endmodule
+
+module sky130_fd_sc_hd__nand2_2 (input wire A, input wire B, output wire Y);
+  assign Y = ~(A & B);
+endmodule
+
+module sky130_fd_sc_hd__nand3_4 (input wire A, input wire B, input wire C, output wire Y);
+  assign Y = ~(A & B & C);
+endmodule
+
+module sky130_fd_sc_hd__dlclkp_2 (input wire CLK, input wire GATE, output wire GCLK);
+  logic enabled;
+  always_latch if (!CLK) enabled = GATE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module sky130_fd_sc_hd__sdlclkp_4 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
+  logic enabled;
+  always_latch if (!CLK) enabled = GATE | SCE;
+  assign GCLK = CLK & enabled;
+endmodule
