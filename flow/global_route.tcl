@@ -183,24 +183,57 @@ global_route -congestion_report_file $::env(BUILD_DIR)/global_route/congestion.r
 # 1.028 ns at sign-off. The hold on both is lifted for the slew and
 # capacitance repair only. Buffers on wires that cross a macro land over it
 # and move further than the placer's default search reaches.
+# The repairs resize held cells too without moving them. In the build of
+# commit f53a8ab u_clock_mux/_24_ grew from nor2_1 to nor2_2 over its
+# neighbour, which the legalization passed by and the ECO stage's placement
+# check stopped on after the detailed route. Each held cell whose master
+# changed is therefore legalized with the rest and held again.
+proc held_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+proc legalize_held {held} {
+  set resized {}
+  dict for {name master} $held {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
+    }
+  }
+  detailed_placement -max_displacement {500 400}
+  foreach inst $resized {
+    puts "global route: held cell [$inst getName] resized to [[$inst getMaster] getName] and legalized"
+    $inst setPlacementStatus FIRM
+  }
+}
+
 proc repair_slew {report} {
+  set held [held_masters]
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports {scan_enable scan_in[*]}]
   repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
   set_case_analysis 0 [get_ports {scan_enable scan_in[*]}]
   global_route -start_incremental
-  detailed_placement -max_displacement {500 400}
+  legalize_held $held
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(BUILD_DIR)/global_route/$report
 }
 repair_slew congestion_repair_design.rpt
 
 proc repair_setup_hold {report} {
+  set held [held_masters]
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   global_route -start_incremental
-  detailed_placement -max_displacement {500 400}
+  legalize_held $held
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(BUILD_DIR)/global_route/$report
 }
@@ -245,6 +278,7 @@ repair_slew congestion_repair_check.rpt
 hold_nets $sram_nets 0
 
 check_antennas -report_file $::env(BUILD_DIR)/global_route/antennas.rpt
+check_placement -verbose
 
 global_connect
 estimate_parasitics -global_routing
