@@ -6,7 +6,7 @@ setup, hold and antennas on the detail-routed database with extracted
 parasitics, routes the changes and hands its database to finishing, so
 that ``make signoff`` runs it between detailed route and fill. It writes
 ``eco/eco.rpt``, a table of counts by kind before and after, and it fails
-when the router ends with markers, when more than ``ECO_ANTENNA_NETS``
+when the router ends with as many markers as the routed database had, when more than ``ECO_ANTENNA_NETS``
 (5) antenna nets remain, or when any slew, capacitance, setup or hold count
 is higher after than before. A route that stops still writes the report,
 with the after column empty.

@@ -417,3 +417,9 @@ The clock report's insertion miss gave the second. Commit fd2c5ad gives the
 clock mux dlclkp_2, clkinv_2 and nand3_4 in place of dlclkp_1, clkinv_1 and
 nand3_2, with the same function (record "Third pass: a tree built from
 placement, the turned macro on the tracks, idle gating").
+
+Three failing tests gave the third. Commit 4caea82 asserts each stream
+reset into the other domain at that domain's clock edges and makes the core
+send its status again after a clk_cfg reset. The tests
+``status_cfg_reset``, ``reset_edges`` and ``status_enables`` fail before it (record "Reset
+crossings and the status copy after a clk_cfg reset").

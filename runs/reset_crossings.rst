@@ -1,0 +1,112 @@
+Reset crossings and the status copy after a clk_cfg reset
+=========================================================
+
+Three defects in the RTL, two of them with one cause, were mended in commit
+4caea82 and taken through layout by a new run from the mended RTL.
+
+Causes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause
+   * - The status registers read zero after a clk_cfg reset, in one to three
+       of four tries, until the next rotation or sector end.
+     - The clk_cfg side of ``ring_node`` cleared ``status_acknowledge`` and
+       ``status_register`` on its reset and copied again only when the
+       synchronized request differed from the acknowledge. With the core's
+       request at 0 nothing was copied, and a snapshot in flight at the reset
+       was lost the same way.
+   * - A core reset moved ``in_tready``, ``out_tvalid``, ``out_tlast`` and
+       the ports' kept sector flags at any point of the clk_bm cycle.
+     - ``u_bm_stream_reset`` took ``core_reset_n`` into its asynchronous
+       clear, so the clk_bm stream logic cleared while clk_bm ran, and the
+       registers that a core reset keeps (``sector_open``, ``discarding``,
+       ``packet_open``, ``closing_pending``, the ``done_irq`` trigger) took
+       the handshake from it in the same cycle.
+   * - A clk_bm reset moved the status counters' enables at any point of the
+       core cycle.
+     - ``u_core_stream_reset`` took ``bm_reset_n`` into its asynchronous
+       clear, so the packer and the FIFO sides cleared while the core clock
+       ran, and ``sector_count``, ``slip_count``, ``loaded_samples`` and
+       ``status_capture``, which only the core reset clears, took their
+       enables from them.
+
+Mend
+----
+
+Both stream resets now come from ``stream_reset_synchronizer``. The domain's
+own reset clears its stream logic at once, as before. The other domain's
+reset clears a catch flop at once, so that a pulse shorter than a cycle is
+kept, and reaches the output only through two flops on the domain's own
+clock. It therefore asserts at the second or third edge after it falls, and
+every register that it clears changes only at clock edges. The release
+after the other domain's reset takes one edge more than before (three), so
+the closing beat after a core reset is offered within five clk_bm cycles of
+the release, and ``in_tready`` still rises within four.
+
+The output FIFO's read side keeps running for those two or three clk_bm
+edges while its write side is already cleared, and the write pointer it
+synchronizes jumps to zero. A read-valid from that jump appears at the third
+edge after the fall at the earliest, which is the latest edge at which the
+stream reset asserts, and the output port's registers are cleared by that
+same reset. No beat from the jump can therefore be offered. The input FIFO
+and the core side after a clk_bm reset are the same case. This rests on
+reasoning only, since a zero-delay simulation never meets the setup window
+of the first edge.
+
+In ``ring_node`` the core synchronizes the ring's local reset
+(``u_cfg_running_at_core``). While it is asserted the core holds its request
+at 0 and its settle counter at zero, and once it has ended and the 24-cycle
+wait has passed, the core sends its last snapshot again, or a newer one. A
+send that only repeats the last snapshot leaves ``status_transfer`` as it
+is, so the clk_cfg side copies a word that has stood since the previous
+send. A core reset leaves a held snapshot to send, so the clk_cfg side never
+copies the transfer register of a core that has not sent since power-up.
+
+The interface specification's Ordering row on a reset and a transfer in the
+same cycle now names the edges: a beat can still be transferred at the first
+and second clk_bm edges after ``core_reset_n`` falls, and at the third when
+the fall meets the first edge's setup or hold window. An input beat taken
+there belongs to the dropped sector, and an output beat with ``out_tlast``
+taken there ends its sector and raises ``done_irq``.
+
+Tests
+-----
+
+``make reset_check`` (``tests/resets/run.sh``) builds the bench with the
+checks that look inside the design and runs the three tests.
+``RESET_ARGS=--broken`` runs them on the previous stream reset
+(``tests/cases/stream_reset_at_once.sv``) and the previous ring node
+(``tests/cases/ring_node_no_resend.sv``). The first failing line of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Previous RTL
+     - Commit 4caea82
+   * - ``status_cfg_reset``
+     - ``SECTOR_COUNT 0000 and SAMPLE_COUNT 0000 after a 643 ns clk_cfg
+       reset, 0001 and 0001 before``
+     - pass, 15 sectors of 1 to 2,049 samples
+   * - ``reset_edges``
+     - ``stream outputs moved between clk_bm edges: in_tready 0 out_tvalid
+       0 out_tlast 0 done_irq 0``
+     - pass, 3 input and 5 output beats after ``core_reset_n`` fell
+   * - ``status_enables``
+     - ``status enables moved between core clock edges``
+     - pass
+
+The sign-off bench keeps its twelve runs, which is its limit, and its
+stream monitor now holds every run to the new Ordering row and fails any
+move of the clk_bm outputs between clk_bm edges outside a clk_bm reset. On
+the previous RTL the runs ``reset_core``, ``reset_bm`` and ``registers``
+fail through that monitor too. Coverage stays at 100% of lines and branches
+and the mutant check at 90% and 85%. Two of the six survivors are in the
+mended logic: 23 (``u_bm_stream_reset.first_stage`` never reset) only makes
+the release after a clk_bm reset one edge earlier, which the specification
+allows, and 105 (bit 4 of the settle counter's increment inverted) still
+reaches 24 in 24 steps.

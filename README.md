@@ -151,7 +151,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It regenerates the model's case files and coefficient table and compares them
 with the committed ones, runs the model's own checks, the clock mux
-simulation and the four-state reset check, runs `signoff run
+simulation, the four-state reset check and the reset crossing tests, runs `signoff run
 signoff/retime_engine.toml --only lock,design,bench,coverage,mutants`, takes
 the design through synthesis, floorplan, power grid and global placement,
 holds the placed database to the floorplan and scan targets
@@ -170,6 +170,7 @@ run --early` on it, and writes and checks the early hand-off views
 | `make signoff_run` | the sign-off alone into `build/signoff/full` |
 | `make clock_report` | skew, insertion by segment and scan chain ends of a database (`CLOCK_REPORT_DB`, `CLOCK_REPORT_CORNER`) |
 | `make idle_power` | idle against full-load power of a database, by clock branch and unit (`POWER_DB`, `POWER_SPEF`) |
+| `make reset_check` | the bench's reset crossing tests, with checks inside the design (`RESET_ARGS=--broken` runs them on the previous resets and must fail) |
 | `make mux_netlist_check` | the clock mux simulation on the final netlist with SDF at the slow and fast corners |
 | `make mux_engine_check` | the same stimulus on the engine RTL |
 | `make views` | hand-off views of the final database in `build/views` |
