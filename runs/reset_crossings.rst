@@ -110,3 +110,26 @@ mended logic: 23 (``u_bm_stream_reset.first_stage`` never reset) only makes
 the release after a clk_bm reset one edge earlier, which the specification
 allows, and 105 (bit 4 of the settle counter's increment inverted) still
 reaches 24 in 24 steps.
+
+Unchecked
+---------
+
+- The third-edge case, a fall of ``core_reset_n`` inside the setup or hold
+  window of the first clk_bm edge, is not simulated. The bench never asserts
+  a reset at an edge, and the gate-level runs have no timing checks.
+- The checks for moves between clock edges rely on zero-delay simulation,
+  and would misfire with back-annotated delays.
+- The new specification rules on the closing beat within five clk_bm
+  cycles, ``in_tready`` within four, overlapping clk_bm and core resets,
+  clocks 1.5 times slower and the earliest ring frame after a clk_cfg reset
+  have no test.
+- Register reads in the window after a core reset are skipped, not checked
+  against the values from before the reset, and ``status_cfg_reset`` does
+  not check by itself that the request toggle took both parities (a probe
+  outside the bench counted 12 tries at 0 and 3 at 1).
+- A weakness found by reading the RTL and not mended here: a clk_cfg reset
+  clears the configuration registers at once, and if it falls within the
+  three core cycles in which the core copies a configuration write, the
+  core can take a mix of the written and the reset values. The copy that
+  follows the end of the reset replaces it, but a sector that starts in
+  between uses the mix.
