@@ -520,10 +520,11 @@ module netlist_tb;
     end
   endtask
 
-  // a core reset with a sector open at the output is followed by one closing beat
-  realtime core_assert_time = -1.0;
-  realtime bm_edge_time = 0.0;
-  logic core_event;
+  // A core reset reaches the ports at the second clk_bm edge after it falls,
+  // so beats still pass at the first two. A sector open at the output then is
+  // followed by one closing beat.
+  int core_edges_left = 0;
+  logic ports_closed = 1'b0;
   logic output_open = 1'b0;
   logic closing = 1'b0;
   int closing_beats = 0;
@@ -533,11 +534,9 @@ module netlist_tb;
   int done_pulses = 0;
   logic done_expected;
 
-  always @(negedge core_reset_n) core_assert_time = $realtime;
+  always @(negedge core_reset_n) if (core_edges_left == 0) core_edges_left = 2;
 
   always @(posedge clk_bm) begin
-    core_event = core_assert_time > bm_edge_time;
-    bm_edge_time = $realtime;
     if (streaming) begin
       done_expected = done_left > 0;
       if (done_irq !== done_expected) begin
@@ -545,11 +544,11 @@ module netlist_tb;
       end
       if (done_left > 0) done_left--;
 
-      if (!core_reset_n && (in_tready !== 1'b0 || out_tvalid !== 1'b0)) begin
+      if (ports_closed && (in_tready !== 1'b0 || out_tvalid !== 1'b0)) begin
         fail($sformatf("in_tready %b and out_tvalid %b in the core reset", in_tready, out_tvalid));
       end
-      if (in_tvalid && in_tready && core_reset_n) note_input_beat();
-      if (out_tvalid && out_tready && core_reset_n) begin
+      if (in_tvalid && in_tready && !ports_closed) note_input_beat();
+      if (out_tvalid && out_tready && !ports_closed) begin
         if (closing) begin
           if ({out_tlast, out_tdata} !== {1'b1, 64'h0}) begin
             fail($sformatf("closing beat after the core reset is %017h", {out_tlast, out_tdata}));
@@ -567,7 +566,6 @@ module netlist_tb;
         end
         stream_progress = $realtime;
       end
-      if (core_event && output_open) closing = 1'b1;
 
       if (!core_reset_n) stream_progress = $realtime;
       if ($realtime - stream_progress > longest_gap) longest_gap = $realtime - stream_progress;
@@ -576,6 +574,17 @@ module netlist_tb;
         stream_progress = $realtime;
       end
     end
+
+    // the reset reaches the ports after this edge's transfers
+    if (core_edges_left > 0) begin
+      core_edges_left--;
+      if (core_edges_left == 0) begin
+        drop_in_flight();
+        if (output_open) closing = 1'b1;
+        ports_closed = 1'b1;
+      end
+    end
+    if (core_reset_n && core_edges_left == 0) ports_closed = 1'b0;
   end
 
   task automatic bm_step();
@@ -643,7 +652,7 @@ module netlist_tb;
   logic run_test;
   int choice;
 
-  // a core reset starts just after a clk_bm edge, so that it has acted on the ports by the next one
+  // a core reset starts just after a clk_bm edge, so that it reaches the ports at the second one after
   task automatic pulse_reset(input real width);
     if (streaming) begin
       @(posedge clk_bm);
@@ -651,7 +660,6 @@ module netlist_tb;
     end
     in_reset = 1'b1;
     core_reset_n = 1'b0;
-    drop_in_flight();
     #(width);
     core_reset_n = 1'b1;
     in_reset = 1'b0;
