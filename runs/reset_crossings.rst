@@ -111,6 +111,82 @@ the release after a clk_bm reset one edge earlier, which the specification
 allows, and 105 (bit 4 of the settle counter's increment inverted) still
 reaches 24 in 24 steps.
 
+Layout
+------
+
+The mend went through layout by a new run from the RTL of commit 4caea82.
+A clean checkout of commit f53a8ab ran ``make signoff
+SIGNOFF_ARGS=--record`` at eight threads. Structure, equivalence, RTL and
+crossings passed on its tree database. Its global route ended at +1.24 ns
+setup and +0.07 ns hold, the detailed route took 73 minutes and left one
+marker (met4 at the turned macro's edge, which sign-off's router check does
+not read), and the ECO stage stopped in its placement check:
+
+::
+
+  [WARNING DPL-0005] Overlap check failed (1).
+   u_clock_mux/_25_ (sky130_fd_sc_hd__inv_1) overlaps u_clock_mux/_24_ (sky130_fd_sc_hd__nor2_2)
+  [ERROR DPL-0033] detailed placement checks failed.
+
+``u_clock_mux/_24_`` was a nor2_1 on the tree database and a nor2_2 on the
+global-route database. The clock tree stage holds the mux's cells FIRM
+beside their root, the global route's repairs resized it in place, and
+legalization passes over held cells, so the overlap went through the
+detailed route. Commit 4a4ebe7 frees each held cell whose master a repair
+changed for the legalization and holds it again, and the global route now
+ends with ``check_placement``. The checkout was moved to 4a4ebe7 and the
+same make went on from the global route, which again resized
+``u_clock_mux/_24_`` and ``u_clock_mux/_36_`` and now legalized them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Build of f53a8ab
+     - Build of 4a4ebe7
+   * - global route, setup / hold (ns)
+     - +1.24 / +0.07
+     - +1.00 / +0.06
+   * - detailed route
+     - 73 min, 1 marker
+     - 87 min, 1 marker
+   * - ECO stage
+     - stopped on the overlap
+     - 6 slew pins and 1 marker to none, hold 12 endpoints at -0.079 ns, not kept
+   * - sign-off setup / hold (ns)
+     - not reached
+     - +0.881 / +0.058
+
+The ECO stage resized the two drivers on the net of
+``u_forward_loop/u_detector/_1806_/Y``, which took the slew to none and
+setup from +0.881 to +1.220 ns by its extraction. The faster drivers took
+about 0.11 ns from short paths through those nets, 12 endpoints then missed
+hold, and since the stage repairs hold only where the routed database misses
+it, the routed database went on with its 6 slew pins (worst 1.205 ns). The
+router check, the DRC deck and LVS are clean, so the two met1 shorts of the
+build of commit c956819 are not there. The new netlist placed differently,
+and their cause was not traced.
+
+The sign-off of that build reads SIGNOFF OPEN with 27 checks passed and
+electrical open on the slew pins, which stand in the pending list:
+
+::
+
+  OPEN  electrical   25 of 28 items passed, 78 s
+  PASS  routing      6 of 6 items passed, 290 s
+  PASS  lvs          11 of 11 items passed, 466 s
+  SIGNOFF OPEN retime_engine (not signed off): 27 passed; open: electrical
+
+The project's clock report on the final database misses clk_ref insertion
+(3.520 ns against 3.5 ns) and passes skew (0.504 ns core). The reset check,
+the four-state check, the scan flush (8 chains), the idle-power report
+(12.4%), the views and the view check pass. The mux simulation on the
+final netlist passes at the fast corner and fails at the slow one on one
+low pulse of 0.680 ns on clk_core at 727.5 us, about where its stimulus sets
+test_mode while both sources run. Before it ran, its bench had failed the
+engine RTL on ``in_tready 1 and out_tvalid 0 in the core reset`` and was
+brought in line with the new Ordering row (commit 96a366f).
+
 Unchecked
 ---------
 

@@ -380,6 +380,26 @@ adjustments. Area is the core.
      - 0 (DRC deck), 2 met1 shorts (router check, LVS), 34 router markers
      - 1,776.52 x 1,183.20 (1.501:1)
      - Slew on the routed wires; ECO stage on the routed database
+   * - clean checkout, reset crossing mend
+     - f53a8ab
+     - ECO stage, stopped on a held cell's overlap
+     - +1.24 (global route)
+     - 0
+     - +0.07 (global route)
+     - not read
+     - 1 router marker
+     - 1,778.36 x 1,183.20 (1.503:1)
+     - Reset crossings and the status copy after a clk_cfg reset
+   * - the same checkout moved to the held-cell legalization
+     - 4a4ebe7
+     - GDS and full sign-off
+     - +0.881
+     - 0
+     - +0.058
+     - not read
+     - 0 (router check, DRC deck, LVS), 6 slew pins
+     - 1,778.36 x 1,183.20 (1.503:1)
+     - Reset crossings and the status copy after a clk_cfg reset
 
 RTL freeze
 ----------

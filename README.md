@@ -10,48 +10,57 @@ sky130hd with six OpenRAM macros, and it carries scan.
 ![routed layout](runs/routed.png)
 
 The last release is **release 1.0** (commit dfb3d84, record "Release 1.0").
-The picture and the sign-off figures below come from the clean-checkout
-build of commit c956819, whose checkout was moved to commit b294b01 while
-its detailed route ran, so that the ECO stage and everything after it ran
-the scripts of b294b01 (the earlier stages have the same inputs in both).
-`make picture` was run on its final database. Its sign-off and the
-project's own checks were run side by side on that build, as `make signoff
-SIGNOFF_ARGS=--record` runs them, and `runs/signoff.csv` comes from that
-run. Rows that name another run take their figures from it. The design is
-**not signed off**. The sign-off reads SIGNOFF FAIL on that build, with 26
-checks passed and two failed, routing and LVS, both on the same two met1
-shorts, which stand in `signoff/pending`. Setup, hold, slew, capacitance,
-antennas, clocks and the DRC deck pass in all three modes on one layout.
-The slew misses of the runs of f0fc96b and bd1ec98 are closed (record "Slew
-on the routed wires").
+The picture and the figures below come from the build of the reset crossing
+mend: a clean checkout of commit f53a8ab, moved to commit 4a4ebe7 before its
+global route ran again (record "Reset crossings and the status copy after a
+clk_cfg reset", section Layout). Every stage up to the clock tree has the
+same inputs in both commits. `make signoff SIGNOFF_ARGS=--record` built it
+and ran the sign-off. The project's own checks were then run beside it with
+the final database held as built (`make -o`). The mux engine and netlist
+runs failed at first on their bench's old core reset check, which was
+brought in line with the new reset ordering (commit 96a366f) before they
+ran again. The sign-off was run once more with `--record` after
+`signoff/pending` was renewed, which gave `runs/signoff.csv`. `make picture` was run on its final
+database. Rows that name another run take their figures from it.
 
-The later commits change only records, the README and `signoff/pending`.
+The design is **not signed off**. The sign-off reads SIGNOFF OPEN on that
+build, with 27 checks passed and electrical open. The router check, the DRC
+deck and LVS are clean, and setup, hold, antennas and clocks pass in all three
+modes on one layout. Six pins of one net in the forward loop's timing
+detector are over the slew limit, the project's clock report misses
+clk_ref insertion by 0.020 ns, and the mux simulation on the final netlist
+sees one short pulse at the slow corner. All three stand in
+`signoff/pending`.
+
+The later commits change only the mux bench, records, the README and
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, 40,000-sample sector, from its first input beat accepted to its last output beat taken, with both streams at full rate | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | sign-off bench |
-| Cells, planned size | about 35,000 | 34,005 synthesized (with register clock gates) | sign-off size |
-| Outline | about 1.5:1, die at most 2,200,000 um2 | 1.501:1, core 1,776.52 x 1,183.20 um, die 2,194,357 um2 | floorplan, sign-off goals |
-| Starting utilization | 45% | 44.95% of the scan netlist | floorplan |
-| Setup, slow corner, final | not negative | +1.497 ns | sign-off slack |
-| Hold, all modes and corners, final | not negative | +0.022 ns | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.418 ns core, 0.323 ns clk_bm, 0.307 ns clk_cfg routed | clock report |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.420 ns (clk_ch), 3.427 ns (clk_ref) routed | clock report |
+| Cells, planned size | about 35,000 | 33,888 synthesized (with register clock gates) | sign-off size |
+| Outline | about 1.5:1, die at most 2,200,000 um2 | 1.503:1, core 1,778.36 x 1,183.20 um, die 2,196,594 um2 | floorplan, sign-off goals |
+| Starting utilization | 45% | 44.94% of the scan netlist | floorplan |
+| Setup, slow corner, final | not negative | +0.881 ns | sign-off slack |
+| Hold, all modes and corners, final | not negative | +0.058 ns | sign-off slack |
+| Skew per domain, slow corner | at most 0.6 ns | 0.504 ns core, 0.280 ns clk_bm, 0.194 ns clk_cfg routed | clock report |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.488 ns (clk_ch), 3.520 ns (clk_ref, a miss) routed | clock report |
 | Clock slew at the clock pins, typical | at most 150 ps | within the limit, sign-off clocks passes | sign-off clocks |
-| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; 5.976 ns (slow) and 5.962 ns (fast) at the mux output and 5.947 ns at a gated leaf on the final netlist with SDF, 53 and 54 windows and every done_irq checked | mux simulation, run of f0fc96b, record "Clock mux simulation with back-annotated delays" |
-| Scan flush | every chain | 8 chains (770 x 5, 766, 632, 144), no mismatch | scan check |
+| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; on the final netlist with SDF 5.983 ns (slow) and 5.962 ns (fast) at the mux output, 53 and 54 windows and every done_irq checked. The slow run also saw one low pulse of 0.680 ns on clk_core at 727.5 us, where the stimulus enters test mode (a miss) | mux simulation |
+| Scan flush | every chain | 8 chains (770 x 6, 633, 144), no mismatch | scan check |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
-| Idle power, estimate | at most 15% of full load | 12.7% with extracted parasitics and propagated clocks | idle power |
+| Reset crossings | a reset of one domain reaches another only at its clock edges, status kept through a clk_cfg reset | the three tests pass, and fail on the previous resets | reset check |
+| Idle power, estimate | at most 15% of full load | 12.4% with extracted parasitics and propagated clocks | idle power |
 | Static IR drop, estimate | at most 2% per rail | 0.03% | sign-off ir |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
-| Router, DRC and LVS | clean | DRC deck clean; sign-off's router check and LVS fail on 2 met1 shorts (misses); the detailed route's own report held 34 markers, which the ECO stage took to 3 on one short but did not keep | sign-off routing, drc, lvs |
+| Router, DRC and LVS | clean | clean; the detailed route's own report keeps one met4 marker at the turned macro's edge that sign-off's router check does not read | sign-off routing, drc, lvs |
 | Antenna | no net over the ratio | none over | sign-off antenna |
-| Slew, capacitance | within the limits | none over | sign-off electrical |
+| Slew, capacitance | within the limits | 6 slew pins over on one net, worst 1.205 ns (a miss); no capacitance pin over | sign-off electrical |
 | Hand-off views, model against block | within 10 ps | within 1 ps on six arcs | view check |
-| Sign-off in three modes | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass with `--record`, 2 fail (routing, lvs) on the same two shorts, now in `signoff/pending` | sign-off |
+| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass with `--record`, electrical open on the 6 slew pins in `signoff/pending` (SIGNOFF FAIL with 25 passed before the pending rows were renewed) | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view only, so they are estimates.
@@ -61,21 +70,24 @@ view only, so they are estimates.
 Closed: the specification (interface and plan), the bit-exact reference
 model and its own checks, the full RTL at TAPS = 10, the self-checking
 testbench with the sign-off's design, bench, coverage and mutant checks
-passing, the clock mux simulation in RTL, on the engine RTL and on the
-final netlist with SDF at the slow and fast corners, the four-state reset
+passing, the clock mux simulation in RTL and on the engine RTL, the
+four-state reset
 check, constraints for the three modes, the flow from RTL
 to GDS, and the hand-off views with their check and the integration notes
 (`doc/integration.rst`). `make signoff` builds all of it from a clean
 checkout and runs the whole sign-off on
 one layout in `fast_retry`, `background_retry` and `scan_shift` at the slow
 and fast corners, the project's own checks and the views. The build of commit
-c956819 took about four and three quarter hours to the end of its sign-off
-at eight threads, beside other runs on the same machine, three hours of it
-in the detailed route (a run alone took 115 minutes before). RTL freeze is declared
+f53a8ab reached its detailed route in 18 minutes at eight threads, and the
+detailed route took 73 minutes there and 87 in the build of 4a4ebe7. RTL freeze is declared
 (Runs, section RTL freeze).
 
 Closed, each with its record in `runs/`:
 
+- reset crossings: each stream reset asserts into the other domain only at
+  that domain's clock edges, and the core sends its status again after a
+  clk_cfg reset, with three bench tests that fail on the previous RTL
+  (record "Reset crossings and the status copy after a clk_cfg reset");
 - the clock tree: gates on the branches that run in idle drive leaf
   buffers, the trunk nets route at twice the width and spacing, the
   balances keep headroom below the latest branch, and the antenna repair
@@ -91,8 +103,12 @@ Closed, each with its record in `runs/`:
   antennas on the detailed wires");
 - antennas: the detailed route repairs antennas on its own wires and routes
   again in the same session, and no net is over the ratio;
-- the DRC deck: clean in the runs of f0fc96b and c956819;
-- slew and capacitance: none over in the build of c956819. The global
+- routing, the DRC deck and LVS: clean in the build of 4a4ebe7. The two met1
+  shorts of the build of c956819 are not there, because the new netlist
+  placed differently, and their cause was not traced. The global route now
+  legalizes the held cells that its repairs resize, since a resized mux gate
+  overlapped its neighbour in the build of f53a8ab;
+- capacitance: none over. Slew was clean in the build of c956819. The global
   route's slew repair frees the scan-in ports, which the operating SDC
   holds constant, and estimates the slow corner's wires with the
   resistance of the PDK's maximum RC rules, which sign-off extracts with.
@@ -101,32 +117,33 @@ Closed, each with its record in `runs/`:
 
 Open:
 
-- routing and LVS: sign-off's router check and LVS fail on the same two
-  met1 shorts in the build of c956819, in `signoff/pending`. One is
-  u_splice/_1031_ across the VSS rail at (868.25, 557.60) um, which the
-  detailed route and all three ECO sessions left. The other is
-  u_backward_loop/u_interpolator/_3284_ with net3230 at (1145.20, 623.73)
-  um, one of the 30 markers that the detailed route left among the
-  interpolator's nets (12 in the run of bd1ec98, in the same area). The
-  met4 marker at the turned macro's east edge (net3901) is in the
-  router's own report again but not in sign-off's. The cause of the
-  crowding in the interpolator and of the VSS short was not traced;
-- the ECO stage: on the routed database of c956819 its third session took
-  the router's 34 markers to 3, all on the VSS short, with setup, hold,
-  slew and antennas kept, but a result with markers left is handed on
-  unchanged, so the 34-marker database went to the finishing stage. On
-  the routed database of bd1ec98 it converged with no marker, slew pin or
-  antenna net left (record "ECO stage on the routed database");
-- the project's own checks on the build of c956819: the mux check in RTL,
-  the engine RTL check, the views, the view check, the four-state check,
-  the scan flush, the clock report and the idle-power report passed. The
-  mux simulation on the final netlist with SDF was still running when
-  these figures were written, so the mux pulse row above comes from the
-  run of f0fc96b. A `make` of the checks that take the final database as
-  a prerequisite began to build the ECO stage again, because the ECO
-  stage's settings had gained `ECO_WIRE_BUFFER` since that make had read
-  the makefiles. It was stopped, and those checks were run with the final
-  database held as built (`make -o`).
+- slew: in the build of 4a4ebe7, 6 pins on the net of
+  u_forward_loop/u_detector/_1806_/Y read up to 1.205 ns at ss. The ECO
+  stage resized that driver and its neighbour's, which took the slew pins
+  and the router marker to none and setup to +1.220 ns, but the faster
+  drivers took about 0.11 ns from short paths through those nets and 12
+  endpoints missed hold (-0.079 ns by its extraction). The stage repairs
+  hold only where the routed database misses it, so it handed the routed
+  database on. A hold repair after the wire repair is the next change;
+- clock insertion: clk_ref reaches 3.520 ns against 3.5 ns in the build of
+  4a4ebe7 (3.427 ns in the build of c956819), at the same latest register;
+- the project's own checks on the build of 4a4ebe7: the mux check in RTL,
+  the engine RTL check, the reset check, the four-state check, the scan
+  flush, the idle-power report, the views and the view check pass, and the
+  clock report fails on the insertion above. The mux simulation on the
+  final netlist with SDF passes at the fast corner and fails at the slow
+  one on a single low pulse of 0.680 ns on clk_core at 727.5 us. The
+  switching part of its stimulus ends about there and the run then sets
+  test_mode while both sources run. The bench means to judge pulses afresh
+  200 ns after that change, but it keeps judging inside those 200 ns. That
+  the pulse comes from the entry into test mode was read from its time
+  only, and the bench was not changed or run again;
+- a weakness found by reading the RTL, not mended: a clk_cfg reset clears
+  the configuration registers at once, and one that falls within the three
+  core cycles in which the core copies a configuration write can leave the
+  core with a mix of written and reset values until the copy after the
+  reset (record "Reset crossings and the status copy after a clk_cfg
+  reset", section Unchecked).
 
 Known weaknesses of the project's own checks and of the bench: the mux
 simulation on the netlist has no timing checks, a fixed SRAM read delay and
@@ -134,14 +151,21 @@ one SPEF for both corners, and does not check output stalls or the ring.
 The idle-power figure uses the typical corner and leaves glitches out. The
 view check compares two arcs of each mode's slow model with the block, and
 checks the fast models for their ports only. Six mutants of the sign-off's
-draw survive the bench, three of the 30 (14, 26, 32) and three of the 20 in
-control logic (98, 105, 107). A side-by-side simulation of the design and
-each mutant over every bench run found that five of them change no output
-port, and that 107 only releases the core clock one clk_ref cycle earlier
-after a core reset, which the specification allows, so no port check was
-written for them. The same probe found that the bench barely checks where
-the splice point lands: adding 64 to the splice phase difference changed no
-output port.
+draw survive the bench, three of the 30 (14, 23, 27) and three of the 20 in
+control logic (98, 105, 107). Mutant 23 leaves the first stage of the
+clk_bm stream reset without its own reset, which only releases the ports
+one edge earlier after a clk_bm reset, and 105 inverts a bit of the status
+settle counter's increment and still counts to 24 in 24 steps. A
+side-by-side simulation over every bench run, made on the draw before the
+reset crossing change, found that five survivors of that draw change no
+output port and that 107 only releases the core clock one clk_ref cycle
+earlier after a core reset, and that the bench barely checks where the
+splice point lands (adding 64 to the splice phase difference changed no
+output port). It was not repeated on the new draw. The reset tests check
+moves between clock edges only in zero-delay simulation and never assert a
+core reset inside the first clk_bm edge's setup window, and the new rules on
+reset timing (closing beat within five clk_bm cycles, overlapping resets,
+slower clocks) have no test.
 
 ## Using the repository
 
