@@ -126,7 +126,7 @@ Open:
   hold only where the routed database misses it, so it handed the routed
   database on. A hold repair after the wire repair is the next change;
 - clock insertion: clk_ref reaches 3.520 ns against 3.5 ns in the build of
-  4a4ebe7 (3.427 ns in the build of c956819), at the same latest register;
+  4a4ebe7 (3.427 ns in the build of c956819), at u_splice/splice_buffer[13][8];
 - the project's own checks on the build of 4a4ebe7: the mux check in RTL,
   the engine RTL check, the reset check, the four-state check, the scan
   flush, the idle-power report, the views and the view check pass, and the
