@@ -4,6 +4,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/stream_reset_synchronizer.sv",
+    "rtl/held_reset_synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_test_override.sv",

@@ -120,12 +120,15 @@ if {$mode ne "scan_shift"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/update_toggle*/CLK] -to [get_pins u_ring_node/u_update_at_core/first_stage*/D]
   set_false_path -hold -from [get_pins u_ring_node/update_toggle*/CLK] -to [get_pins u_ring_node/u_update_at_core/first_stage*/D]
 
-  # the core copies the configuration registers only once the toggle has
-  # passed its synchronizer, so they hold still while they are taken
-  set configuration [get_pins {u_ring_node/nominal_frequency_register*/CLK u_ring_node/loop_gains_register*/CLK u_ring_node/slicer_threshold_register*/CLK}]
+  # the core copies the transfer register only once the toggle has passed its
+  # synchronizer, and the ring side changes it only after the core's
+  # acknowledge has returned through another, so it holds still while taken
+  set transfer [get_pins u_ring_node/config_transfer*/CLK]
   set core_copies [get_pins {u_ring_node/nominal_frequency[*/D u_ring_node/proportional_shift*/D u_ring_node/integral_shift*/D u_ring_node/slicer_threshold[*/D}]
-  set_max_delay $crossing_bound -ignore_clock_latency -from $configuration -to $core_copies
-  set_false_path -hold -from $configuration -to $core_copies
+  set_max_delay $crossing_bound -ignore_clock_latency -from $transfer -to $core_copies
+  set_false_path -hold -from $transfer -to $core_copies
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/update_seen*/CLK] -to [get_pins u_ring_node/u_update_acknowledge/first_stage*/D]
+  set_false_path -hold -from [get_pins u_ring_node/update_seen*/CLK] -to [get_pins u_ring_node/u_update_acknowledge/first_stage*/D]
 
   # the status request and acknowledge toggles cross through synchronizers
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_request*/CLK] -to [get_pins u_ring_node/u_request_at_cfg/first_stage*/D]
@@ -133,12 +136,27 @@ if {$mode ne "scan_shift"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_acknowledge*/CLK] -to [get_pins u_ring_node/u_acknowledge_at_core/first_stage*/D]
   set_false_path -hold -from [get_pins u_ring_node/status_acknowledge*/CLK] -to [get_pins u_ring_node/u_acknowledge_at_core/first_stage*/D]
 
-  # the ring's local reset reaches the core's status handshake through a synchronizer
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_cfg_reset/second_stage*/CLK] -to [get_pins u_ring_node/u_cfg_running_at_core/first_stage*/D]
-  set_false_path -hold -from [get_pins u_cfg_reset/second_stage*/CLK] -to [get_pins u_ring_node/u_cfg_running_at_core/first_stage*/D]
-
   # the status transfer register holds still from the request toggle until
   # the acknowledge returns, so the ring side copies a stable word
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_ring_node/status_transfer*/CLK] -to [get_pins u_ring_node/status_register*/D]
   set_false_path -hold -from [get_pins u_ring_node/status_transfer*/CLK] -to [get_pins u_ring_node/status_register*/D]
+
+  # each stream reset synchronizer's release waits for the other side's
+  # stream reset, which sets its flag asynchronously and reaches the output
+  # through two flops on the synchronizer's own clock
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_core_stream_reset/second_stage*/CLK] -to [get_clocks clk_bm]
+  set_false_path -hold -from [get_pins u_core_stream_reset/second_stage*/CLK] -to [get_clocks clk_bm]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_bm_stream_reset/second_stage*/CLK] -to [get_clocks $core_clock]
+  set_false_path -hold -from [get_pins u_bm_stream_reset/second_stage*/CLK] -to [get_clocks $core_clock]
+
+  # The clear of the configuration transfer and the core's copy acts only
+  # while the ring and the core are both in reset. Whichever domain leaves
+  # reset first releases it asynchronously to the other domain's flops,
+  # whose load, copy and synchronizer inputs then equal their cleared
+  # values, so the release changes no state there. The ring's local reset
+  # also reaches the core's status handshake through a synchronizer.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_core_only_reset/second_stage*/CLK] -to [get_clocks clk_cfg]
+  set_false_path -hold -from [get_pins u_core_only_reset/second_stage*/CLK] -to [get_clocks clk_cfg]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_cfg_reset/second_stage*/CLK] -to [get_clocks $core_clock]
+  set_false_path -hold -from [get_pins u_cfg_reset/second_stage*/CLK] -to [get_clocks $core_clock]
 }

@@ -54,6 +54,8 @@ module retime_engine #(
   logic bm_only_reset_n;
   logic bm_stream_reset_n;
   logic cfg_local_reset_n;
+  logic config_reset_n;
+  logic both_reset_n;
 
   // input stream
   logic        input_port_valid;
@@ -226,13 +228,16 @@ module retime_engine #(
   );
 
   // a clk_bm reset reaches the core's stream logic only at core clock edges,
-  // since the status counters that it spares take their enables from there
+  // since the status counters that it spares take their enables from there;
+  // each side of the stream buffers leaves reset only after the other side
+  // has entered it
   stream_reset_synchronizer u_core_stream_reset (
-    .clock          (clk_core),
-    .test_mode      (test_mode),
-    .local_reset_n  (core_reset_n),
-    .remote_reset_n (bm_reset_n),
-    .reset_out_n    (core_stream_reset_n)
+    .clock              (clk_core),
+    .test_mode          (test_mode),
+    .local_reset_n      (core_reset_n),
+    .remote_reset_n     (bm_reset_n),
+    .other_side_reset_n (bm_stream_reset_n),
+    .reset_out_n        (core_stream_reset_n)
   );
 
   reset_synchronizer u_bm_only_reset (
@@ -246,11 +251,12 @@ module retime_engine #(
   // a core reset reaches the ports' stream logic only at clk_bm edges, since
   // the ports' sector state and the buffer manager take each beat from there
   stream_reset_synchronizer u_bm_stream_reset (
-    .clock          (clk_bm_root),
-    .test_mode      (test_mode),
-    .local_reset_n  (bm_reset_n),
-    .remote_reset_n (core_reset_n),
-    .reset_out_n    (bm_stream_reset_n)
+    .clock              (clk_bm_root),
+    .test_mode          (test_mode),
+    .local_reset_n      (bm_reset_n),
+    .remote_reset_n     (core_reset_n),
+    .other_side_reset_n (core_stream_reset_n),
+    .reset_out_n        (bm_stream_reset_n)
   );
 
   reset_synchronizer u_cfg_reset (
@@ -259,6 +265,19 @@ module retime_engine #(
     .reset_a_n   (cfg_reset_n),
     .reset_b_n   (1'b1),
     .reset_out_n (cfg_local_reset_n)
+  );
+
+  // the ring's configuration logic takes its reset only at clk_cfg edges,
+  // and what the core copies is cleared only while the ring and the core are
+  // both in reset
+  assign both_reset_n = cfg_local_reset_n | core_only_reset_n;
+
+  held_reset_synchronizer u_config_reset (
+    .clock       (clk_cfg_root),
+    .test_mode   (test_mode),
+    .reset_in_n  (cfg_reset_n),
+    .clear_n     (both_reset_n),
+    .reset_out_n (config_reset_n)
   );
 
   // sample input
@@ -309,6 +328,8 @@ module retime_engine #(
   ) u_ring_node (
     .cfg_clock          (clk_cfg_root),
     .cfg_reset_n        (cfg_local_reset_n),
+    .config_reset_n     (config_reset_n),
+    .both_reset_n       (both_reset_n),
     .ring_in_data       (ring_in_data),
     .ring_in_frame      (ring_in_frame),
     .ring_out_data      (ring_out_data),

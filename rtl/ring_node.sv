@@ -3,6 +3,8 @@ module ring_node #(
 ) (
   input  logic        cfg_clock,
   input  logic        cfg_reset_n,
+  input  logic        config_reset_n,
+  input  logic        both_reset_n,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  ring_out_data,
@@ -63,11 +65,16 @@ module ring_node #(
   logic [1:0]  clock_status;
   logic [47:0] status_register;
 
+  logic [15:0] nominal_frequency_next;
+  logic [7:0]  loop_gains_next;
+  logic [15:0] slicer_threshold_next;
+  logic        load_pending;
+  logic        update_acknowledge;
+  logic        config_load;
+  logic [39:0] config_transfer;
   logic        update_toggle;
-  logic        update_after_reset;
   logic        update_at_core;
   logic        update_seen;
-  logic        copy_after_reset;
 
   logic [47:0] status_counts;
   logic [47:0] status_transfer;
@@ -83,6 +90,13 @@ module ring_node #(
   logic        status_free;
   logic        status_send;
 
+  // Resets. The ring output, the clock status and the status copy take the
+  // ring's local reset (cfg_reset_n) at once. The configuration logic takes
+  // config_reset_n, which changes only at clk_cfg edges. The transfer
+  // register, the update handshake and the core's copy take both_reset_n,
+  // which is asserted only while the ring and the core are both in reset,
+  // so a reset of either domain alone never changes what the core copies.
+
   // byte position within a frame
   assign position = previous_frame ? previous_position + 2'd1 : 2'd0;
   assign address_byte = ring_in_frame & (position == 2'd0);
@@ -90,8 +104,8 @@ module ring_node #(
   assign high_byte = ring_in_frame & (position == 2'd2);
   assign low_byte = ring_in_frame & (position == 2'd3);
 
-  always_ff @(posedge cfg_clock or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always_ff @(posedge cfg_clock or negedge config_reset_n) begin
+    if (!config_reset_n) begin
       previous_frame <= 1'b0;
       previous_position <= 2'd0;
     end else begin
@@ -101,8 +115,8 @@ module ring_node #(
   end
 
   // frame decode
-  always_ff @(posedge cfg_clock or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always_ff @(posedge cfg_clock or negedge config_reset_n) begin
+    if (!config_reset_n) begin
       addressed <= 1'b0;
       write_frame <= 1'b0;
       register_address <= 8'd0;
@@ -161,61 +175,117 @@ module ring_node #(
                                           | (register_address == LOOP_GAINS_ADDRESS)
                                           | (register_address == SLICER_THRESHOLD_ADDRESS));
 
-  always_ff @(posedge cfg_clock or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
-      nominal_frequency_register <= NOMINAL_FREQUENCY_RESET;
-      loop_gains_register <= LOOP_GAINS_RESET;
-      slicer_threshold_register <= SLICER_THRESHOLD_RESET;
-    end else if (register_write) begin
+  always_comb begin
+    nominal_frequency_next = nominal_frequency_register;
+    loop_gains_next = loop_gains_register;
+    slicer_threshold_next = slicer_threshold_register;
+    if (register_write) begin
       case (register_address)
-        NOMINAL_FREQUENCY_ADDRESS: nominal_frequency_register <= write_value;
-        LOOP_GAINS_ADDRESS:        loop_gains_register <= write_value[7:0];
-        SLICER_THRESHOLD_ADDRESS:  slicer_threshold_register <= write_value;
+        NOMINAL_FREQUENCY_ADDRESS: nominal_frequency_next = write_value;
+        LOOP_GAINS_ADDRESS:        loop_gains_next = write_value[7:0];
+        SLICER_THRESHOLD_ADDRESS:  slicer_threshold_next = write_value;
         default:                   ;
       endcase
     end
   end
 
-  // update toggle, also raised once after reset
-  always_ff @(posedge cfg_clock or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
-      update_toggle <= 1'b0;
-      update_after_reset <= 1'b1;
+  always_ff @(posedge cfg_clock or negedge config_reset_n) begin
+    if (!config_reset_n) begin
+      nominal_frequency_register <= NOMINAL_FREQUENCY_RESET;
+      loop_gains_register <= LOOP_GAINS_RESET;
+      slicer_threshold_register <= SLICER_THRESHOLD_RESET;
     end else begin
-      update_after_reset <= 1'b0;
-      if (config_write || update_after_reset) begin
-        update_toggle <= ~update_toggle;
-      end
+      nominal_frequency_register <= nominal_frequency_next;
+      loop_gains_register <= loop_gains_next;
+      slicer_threshold_register <= slicer_threshold_next;
     end
   end
+
+  // Configuration transfer, a two-phase handshake. A load copies the
+  // registers, with a write of the same edge, into the transfer register
+  // and flips the update toggle. The core copies the transfer register once
+  // it sees the flip, and its update_seen returns as the acknowledge. A load
+  // waits until the acknowledge equals the toggle, so the transfer register
+  // never changes between a flip and the core's copy, however late the core
+  // takes it. A write waits as a pending load, and so does the one load
+  // after a reset of the ring, which waits for the reset to end.
+  assign config_load = (config_write | load_pending) & (update_acknowledge == update_toggle) & config_reset_n;
+
+  always_ff @(posedge cfg_clock or negedge config_reset_n) begin
+    if (!config_reset_n) begin
+      load_pending <= 1'b1;
+    end else begin
+      load_pending <= (config_write | load_pending) & ~config_load;
+    end
+  end
+
+  always_ff @(posedge cfg_clock or negedge both_reset_n) begin
+    if (!both_reset_n) begin
+      update_toggle <= 1'b0;
+      config_transfer <= {NOMINAL_FREQUENCY_RESET, LOOP_GAINS_RESET, SLICER_THRESHOLD_RESET};
+    end else if (config_load) begin
+      update_toggle <= ~update_toggle;
+      config_transfer <= {nominal_frequency_next, loop_gains_next, slicer_threshold_next};
+    end
+  end
+
+  synchronizer u_update_acknowledge (
+    .clock    (cfg_clock),
+    .reset_n  (both_reset_n),
+    .data_in  (update_seen),
+    .data_out (update_acknowledge)
+  );
 
   // configuration copy in the core
   synchronizer u_update_at_core (
     .clock    (core_clock),
-    .reset_n  (core_reset_n),
+    .reset_n  (both_reset_n),
     .data_in  (update_toggle),
     .data_out (update_at_core)
   );
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clock or negedge both_reset_n) begin
+    if (!both_reset_n) begin
       update_seen <= 1'b0;
-      copy_after_reset <= 1'b1;
       nominal_frequency <= NOMINAL_FREQUENCY_RESET;
       proportional_shift <= LOOP_GAINS_RESET[3:0];
       integral_shift <= LOOP_GAINS_RESET[7:4];
       slicer_threshold <= SLICER_THRESHOLD_RESET;
     end else begin
       update_seen <= update_at_core;
-      copy_after_reset <= 1'b0;
-      if (copy_after_reset || (update_at_core != update_seen)) begin
-        nominal_frequency <= nominal_frequency_register;
-        proportional_shift <= loop_gains_register[3:0];
-        integral_shift <= loop_gains_register[7:4];
-        slicer_threshold <= slicer_threshold_register;
+      if (update_at_core != update_seen) begin
+        nominal_frequency <= config_transfer[39:24];
+        proportional_shift <= config_transfer[19:16];
+        integral_shift <= config_transfer[23:20];
+        slicer_threshold <= config_transfer[15:0];
       end
     end
   end
+
+`ifdef INTERNAL_CHECKS
+  // the core's copy takes the transfer register only if it held still
+  // through the core cycle that ends at the copy edge
+  realtime transfer_changed_at = -1.0;
+  realtime core_edge_at = -1.0;
+  realtime copy_edge_at = -1.0;
+
+  always @(config_transfer) begin
+    if ($realtime == copy_edge_at) begin
+      $display("FAIL configuration copy: the transfer register changed at the copy edge at %0t", $realtime);
+    end
+    transfer_changed_at = $realtime;
+  end
+
+  always @(posedge core_clock) begin
+    if (both_reset_n && (update_at_core != update_seen)) begin
+      if (transfer_changed_at > core_edge_at) begin
+        $display("FAIL configuration copy: the transfer register changed in the core cycle of the copy at %0t", $realtime);
+      end
+      copy_edge_at = $realtime;
+    end
+    core_edge_at = $realtime;
+  end
+`endif
 
   // clock status
   synchronizer #(

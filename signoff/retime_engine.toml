@@ -57,8 +57,14 @@ reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.update_toggle", "u_ring_node.status_request", "u_ring_node.status_acknowledge"]
+from = ["u_ring_node.update_toggle", "u_ring_node.update_seen", "u_ring_node.status_request", "u_ring_node.status_acknowledge"]
 reason = "configuration update and status handshake toggles"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_reset.second_stage", "u_core_only_reset.second_stage"]
+to = ["u_ring_node.nominal_frequency", "u_ring_node.proportional_shift", "u_ring_node.integral_shift", "u_ring_node.slicer_threshold", "u_ring_node.update_seen", "u_ring_node.u_update_at_core.first_stage", "u_ring_node.u_update_at_core.data_out", "u_ring_node.config_transfer", "u_ring_node.update_toggle", "u_ring_node.u_update_acknowledge.first_stage", "u_ring_node.u_update_acknowledge.data_out", "u_config_reset.first_stage", "u_config_reset.second_stage"]
+reason = "the clear of the configuration transfer, its handshake and the core's copy acts only while the ring and the core are both in reset; whichever domain leaves reset first releases it while the other domain's load, copy and synchroniser inputs equal their cleared values, so the release changes no state"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,8 +78,8 @@ reason = "FIFO words are read only at entries that the synchronized write pointe
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.nominal_frequency_register", "u_ring_node.loop_gains_register", "u_ring_node.slicer_threshold_register"]
-reason = "the core copies the configuration only after the synchronized update toggle changes"
+from = ["u_ring_node.config_transfer"]
+reason = "the core copies the configuration transfer register only after the synchronized update toggle changes, and the ring side loads it again only after the synchronized acknowledge has returned"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,7 +87,15 @@ from = ["u_ring_node.status_transfer"]
 reason = "the status snapshot holds while the synchronized request is outstanding"
 
 [[crossing]]
+scheme = "other"
+from = ["core_reset_n", "bm_reset_n", "u_core_stream_reset.second_stage", "u_bm_stream_reset.second_stage"]
+to = ["u_core_stream_reset.u_other_side_entered", "u_bm_stream_reset.u_other_side_entered"]
+modes = ["fast_retry", "background_retry"]
+reason = "each stream reset synchroniser's flag is cleared by its own domain's reset and set asynchronously while the other side's stream reset is asserted after it, and reaches the output only through the two flops on its own clock; it keeps its value through its own input, so it is no plain synchroniser stage"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_reset_n", "bm_reset_n", "cfg_reset_n"]
 modes = ["fast_retry", "background_retry"]
-reason = "each reset clears its own domain at once and reaches another domain's stream logic only through a catch flop and two flops on that domain's clock, and every release is synchronized"
+gated_by = ["u_core_stream_reset.u_other_side_entered", "u_bm_stream_reset.u_other_side_entered"]
+reason = "each reset clears its own domain's stream logic at once and reaches the other domain's stream logic only through a catch flop and two flops on that domain's clock; the ring's configuration logic takes its reset through two flops on clk_cfg; every release is synchronized"

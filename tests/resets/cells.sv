@@ -28,3 +28,13 @@ module sky130_fd_sc_hd__sdlclkp_4 (input wire CLK, input wire GATE, input wire S
   always_latch if (!CLK) enabled = GATE | SCE;
   assign GCLK = CLK & enabled;
 endmodule
+
+module sky130_fd_sc_hd__dfbbp_1 (input wire CLK, input wire D, input wire RESET_B, input wire SET_B,
+                                 output logic Q, output wire Q_N);
+  always @(posedge CLK or negedge RESET_B or negedge SET_B) begin
+    if (!RESET_B) Q <= 1'b0;
+    else if (!SET_B) Q <= 1'b1;
+    else Q <= D;
+  end
+  assign Q_N = ~Q;
+endmodule
