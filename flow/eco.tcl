@@ -301,7 +301,11 @@ if {[dict get $before slew_pins] > 0 || [dict get $before capacitance_pins] > 0}
 if {[dict get $before setup_endpoints] > 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 }
-if {[dict get $before hold_endpoints] > 0} {
+# A faster driver takes delay from the short paths through its net, so
+# hold is judged after the other repairs. On the routed database of commit
+# 4a4ebe7 the resized drivers of one slew net left 12 endpoints at -0.079 ns.
+if {[sta::endpoint_violation_count min] > 0} {
+  puts "eco: [sta::endpoint_violation_count min] hold endpoints before the hold repair, worst [sta::format_time [sta::worst_slack_cmd min] 3] ns"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
 
