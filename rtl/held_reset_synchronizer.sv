@@ -6,19 +6,16 @@ module held_reset_synchronizer (
   output logic reset_out_n
 );
 
-  logic first_reset_n;
   logic first_stage;
   logic second_stage;
 
   // The reset reaches the output only at clock edges. It asserts on the
   // first or second edge after it falls and releases on the second or third
-  // edge after it rises. The first stage keeps a pulse shorter than a cycle,
-  // and is cleared with the output so that the output never changes when
-  // clear_n is released.
-  assign first_reset_n = reset_in_n & clear_n;
-
-  always_ff @(posedge clock or negedge first_reset_n) begin
-    if (!first_reset_n) begin
+  // edge after it rises, and the first stage keeps a pulse shorter than a
+  // cycle. clear_n clears the output at once and must rise no later than
+  // reset_in_n, so that the output never changes at its release.
+  always_ff @(posedge clock or negedge reset_in_n) begin
+    if (!reset_in_n) begin
       first_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;

@@ -55,6 +55,7 @@ module retime_engine #(
   logic bm_stream_reset_n;
   logic cfg_local_reset_n;
   logic config_reset_n;
+  logic config_clear_n;
   logic both_reset_n;
 
   // input stream
@@ -267,16 +268,18 @@ module retime_engine #(
     .reset_out_n (cfg_local_reset_n)
   );
 
-  // the ring's configuration logic takes its reset only at clk_cfg edges,
-  // and what the core copies is cleared only while the ring and the core are
-  // both in reset
+  // The ring's configuration logic takes its reset only at clk_cfg edges,
+  // and is cleared at once only while the core is in reset too. What the
+  // core copies is cleared only while the ring and the core are both in
+  // reset.
+  assign config_clear_n = cfg_reset_n | core_only_reset_n;
   assign both_reset_n = cfg_local_reset_n | core_only_reset_n;
 
   held_reset_synchronizer u_config_reset (
     .clock       (clk_cfg_root),
     .test_mode   (test_mode),
     .reset_in_n  (cfg_reset_n),
-    .clear_n     (both_reset_n),
+    .clear_n     (config_clear_n),
     .reset_out_n (config_reset_n)
   );
 

@@ -63,7 +63,7 @@ reason = "configuration update and status handshake toggles"
 [[crossing]]
 scheme = "other"
 from = ["u_cfg_reset.second_stage", "u_core_only_reset.second_stage"]
-to = ["u_ring_node.nominal_frequency", "u_ring_node.proportional_shift", "u_ring_node.integral_shift", "u_ring_node.slicer_threshold", "u_ring_node.update_seen", "u_ring_node.u_update_at_core.first_stage", "u_ring_node.u_update_at_core.data_out", "u_ring_node.config_transfer", "u_ring_node.update_toggle", "u_ring_node.u_update_acknowledge.first_stage", "u_ring_node.u_update_acknowledge.data_out", "u_config_reset.first_stage", "u_config_reset.second_stage"]
+to = ["u_ring_node.nominal_frequency", "u_ring_node.proportional_shift", "u_ring_node.integral_shift", "u_ring_node.slicer_threshold", "u_ring_node.update_seen", "u_ring_node.u_update_at_core.first_stage", "u_ring_node.u_update_at_core.data_out", "u_ring_node.config_transfer", "u_ring_node.update_toggle", "u_ring_node.u_update_acknowledge.first_stage", "u_ring_node.u_update_acknowledge.data_out", "u_config_reset.second_stage"]
 reason = "the clear of the configuration transfer, its handshake and the core's copy acts only while the ring and the core are both in reset; whichever domain leaves reset first releases it while the other domain's load, copy and synchroniser inputs equal their cleared values, so the release changes no state"
 
 [[crossing]]
