@@ -92,8 +92,8 @@ covers it. A run that is named but not yet built is marked as planned.
        so after two writes and a core reset it ran with defaults while reads
        returned the programmed values.
      - high
-     - The core copies the configuration once after its own reset, and the
-       clk_cfg side raises one update after its reset.
+     - The core keeps its copy of the configuration through its own reset,
+       and the clk_cfg side raises one update after its reset.
      - Bench runs ``registers`` (two writes, then a core reset) and
        ``reset_cfg``.
    * - R9

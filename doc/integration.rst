@@ -248,10 +248,18 @@ no timing view checks them.
   core clock edges, so a beat can still be transferred at the first two
   clk_bm edges after ``core_reset_n`` falls (three when the fall meets the
   first edge's setup or hold window). From then to the end of the reset, and
-  during a clk_bm reset, ``in_tready`` and ``out_tvalid`` stay low. The first beat after a
-  reset can be taken in the first clk_bm cycle with ``in_tready`` high. The
-  outcome of a reset of one domain alone is given in the interface
-  specification (Resets).
+  during a clk_bm reset, ``in_tready`` and ``out_tvalid`` stay low. Neither
+  side of a stream FIFO leaves reset before the other side has entered it,
+  so after a clk_bm reset shorter than three core cycles ``in_tready`` can
+  stay low until three core cycles and four clk_bm cycles after the
+  assertion. The first beat after a reset can be taken in the first clk_bm
+  cycle with ``in_tready`` high. The outcome of a reset of one domain alone
+  is given in the interface specification (Resets).
+* ``core_reset_n`` and ``cfg_reset_n`` must be asserted together at
+  power-up, because the configuration that the core copies, with its update
+  handshake, is cleared only while both are. A reset of either alone keeps
+  it, and the ring's configuration registers take a ``cfg_reset_n`` only at
+  clk_cfg edges.
 * Once a sector has started, its remaining beats must follow without waiting
   for an earlier sector's ``done_irq``, because the last window of a sector
   leaves the output only after the next sector has filled a window or ended.
@@ -302,7 +310,8 @@ The test controller must drive the following sequence.
    25 MHz. A full load or unload takes 770 cycles.
 4. After the test, ``scan_clk`` stops low and ``test_mode`` returns to 0.
    The functional state is then undefined, so all three resets must be
-   asserted before the block is used.
+   asserted, ``core_reset_n`` and ``cfg_reset_n`` together, before the block
+   is used.
 
 Only shift is constrained (``scan_shift``) and simulated (the scan flush of
 ``tests/scan``). Capture with ``scan_enable`` low has no timing view and was

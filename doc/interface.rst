@@ -428,8 +428,11 @@ Registers
      - slips of the current or last sector at the output, modulo 2^16
 
 A write to a configuration register takes effect from the next sector whose
-first sample is loaded after the write has reached the core, which takes at
-most four clk_cfg cycles and four core cycles. A sector is processed with the
+first sample is loaded after the write has reached the core. It reaches the
+core at most four core cycles after the clk_cfg edge that takes the frame's
+last byte. If the core has not yet taken the write before it, or the update
+after a ring reset, the write waits for that one, and then takes at most
+three clk_cfg cycles and eight core cycles. A sector is processed with the
 values taken at its first sample, so a write in mid-sector never changes that
 sector. The order of a write and the first sample of a sector that meet within
 that time is free: the sector uses either the old or the new values, never a
@@ -476,7 +479,9 @@ Resets
 ------
 
 Each domain has its own asynchronous active-low reset, whose release is
-synchronized in its domain. A reset of one domain alone does the following.
+synchronized in its domain. At power-up ``core_reset_n`` and ``cfg_reset_n``
+must be asserted together, because the configuration that the core copies is
+cleared only while both are. A reset of one domain alone does the following.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +505,8 @@ synchronized in its domain. A reset of one domain alone does the following.
        source. ``SECTOR_COUNT``, ``SAMPLE_COUNT`` and ``SLIP_COUNT``
        return to zero. They read zero at most 30 core cycles and four clk_cfg
        cycles after the core clock resumes, and the values from before the
-       reset until then. The core copies the configuration registers once
-       after the reset ends.
+       reset until then. The core keeps its copy of the configuration, and
+       takes a write made during the reset after the reset ends.
    * - ``bm_reset_n``
      - Both stream buffers are emptied and every sector in flight is dropped
        whole. ``in_tready`` and ``out_tvalid`` are
@@ -509,13 +514,15 @@ synchronized in its domain. A reset of one domain alone does the following.
        sector, because the buffer manager restarts at a sector boundary.
        ``done_irq`` falls.
    * - ``cfg_reset_n``
-     - The configuration registers return to their reset values and the ring
-       output is low. The status registers show the core's last snapshot again
-       after the reset ends. A sector in flight is untouched and finishes with
-       the values it started with. After the reset ends, the configuration is
-       copied to the core once, so the next sector uses the reset values. A
-       frame may start from the fourth clk_cfg edge after ``cfg_reset_n``
-       rises. Earlier bytes may be dropped.
+     - The ring output is low at once, and the configuration registers
+       return to their reset values at the first or second clk_cfg edge. The
+       status registers show the core's last snapshot again after the reset
+       ends. They read zero until at most 28 core cycles and seven clk_cfg
+       cycles after ``cfg_reset_n`` rises. A sector in flight is untouched
+       and finishes with the values it started with. After the reset ends,
+       the configuration is copied to the core once, so the next sector uses
+       the reset values. A frame may start from the fourth clk_cfg edge after
+       ``cfg_reset_n`` rises. Earlier bytes may be dropped.
 
 Where a clk_bm reset overlaps a core reset, the clk_bm outcome holds for the
 ports. No beat is discarded and no closing beat is sent.
@@ -523,9 +530,10 @@ ports. No beat is discarded and no closing beat is sent.
 No port accepts or offers a transfer while its own stream logic is in reset.
 The first beat after a reset can be accepted in the first clk_bm cycle in
 which ``in_tready`` is high. ``in_tready`` rises within four clk_bm cycles of
-the release of ``core_reset_n`` or ``bm_reset_n``, unless the input buffer is
-full. In test mode the synchronized resets are bypassed
-and the reset ports act directly.
+the release of ``core_reset_n``. After ``bm_reset_n`` it rises within four
+clk_bm cycles of the release, or of three core cycles after the assertion if
+that is later. Both hold unless the input buffer is full. In test mode the
+synchronized resets are bypassed and the reset ports act directly.
 
 Ordering
 --------

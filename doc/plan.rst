@@ -42,7 +42,12 @@ Units
    * - ``stream_reset_synchronizer``
      - core, clk_bm
      - stream reset of one domain, with the other domain's reset caught and
-       passed through two flops
+       passed through two flops, released only once the other side of the
+       stream FIFOs is in reset too
+   * - ``held_reset_synchronizer``
+     - clk_cfg
+     - reset of the ring's configuration logic, asserted and released at
+       clk_cfg edges
    * - ``window_memory``, ``trajectory_memory``
      - core, ungated
      - wrappers of the 1024x8 and 512x32 macros with the read-data register
@@ -275,7 +280,10 @@ Crossings
      - Gray pointers through synchronizers, words read through the
        synchronized pointer
    * - configuration registers to the core
-     - held in clk_cfg, copied on a synchronized update toggle
+     - transfer register in clk_cfg, copied on a synchronized update toggle
+       and loaded again only after the core's acknowledge returns; it, the
+       handshake and the core's copy are cleared only while the ring and the
+       core are both in reset
    * - status to clk_cfg
      - snapshot held in the core under a request and acknowledge toggle, sent
        again after a clk_cfg reset, which the core sees through a synchronizer
@@ -285,8 +293,10 @@ Crossings
      - synchronizers on each source
    * - resets
      - asynchronous assertion in the own domain and release through
-       ``reset_synchronizer``, and into the other domain's stream logic at its
-       clock edges through ``stream_reset_synchronizer``
+       ``reset_synchronizer``, into the other domain's stream logic at its
+       clock edges through ``stream_reset_synchronizer``, and into the ring's
+       configuration logic at clk_cfg edges through
+       ``held_reset_synchronizer``
 
 Floorplan
 ---------
