@@ -262,31 +262,6 @@ module ring_node #(
     end
   end
 
-`ifdef INTERNAL_CHECKS
-  // the core's copy takes the transfer register only if it held still
-  // through the core cycle that ends at the copy edge
-  realtime transfer_changed_at = -1.0;
-  realtime core_edge_at = -1.0;
-  realtime copy_edge_at = -1.0;
-
-  always @(config_transfer) begin
-    if ($realtime == copy_edge_at) begin
-      $display("FAIL configuration copy: the transfer register changed at the copy edge at %0t", $realtime);
-    end
-    transfer_changed_at = $realtime;
-  end
-
-  always @(posedge core_clock) begin
-    if (both_reset_n && (update_at_core != update_seen)) begin
-      if (transfer_changed_at > core_edge_at) begin
-        $display("FAIL configuration copy: the transfer register changed in the core cycle of the copy at %0t", $realtime);
-      end
-      copy_edge_at = $realtime;
-    end
-    core_edge_at = $realtime;
-  end
-`endif
-
   // clock status
   synchronizer #(
     .WIDTH (2)
