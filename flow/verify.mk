@@ -4,9 +4,11 @@
 xcheck:
 	tests/xcheck/run.sh
 
-# the bench's reset crossing tests, with the checks that look inside the
-# design; RESET_ARGS=--broken runs them on resets that assert at once into the
-# other domain and a ring node that does not resend its status, and must fail
+# the bench's reset tests, with the checks that look inside the design.
+# RESET_ARGS="--broken NAME" runs them on an older copy and must fail: previous
+# (stream resets that assert at once, no status resend), unordered (stream
+# buffer sides released out of order) or cleared (configuration cleared under
+# the core's copy).
 reset_check:
 	tests/resets/run.sh $(RESET_ARGS)
 

@@ -5,7 +5,7 @@ module retime_engine_tb;
   localparam logic [6:0] NODE_ADDRESS = 7'h05;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_SECTORS = 64;
-  localparam int MAX_ATTEMPTS = 128;
+  localparam int MAX_ATTEMPTS = 256;
 
   localparam real REFERENCE_PERIOD = 20.0;
   localparam real BM_PERIOD = 15.0;
@@ -178,6 +178,7 @@ module retime_engine_tb;
   logic [15:0] sector_final_slips [MAX_SECTORS];
   bit sector_resent [MAX_SECTORS];
   longint total_samples = 0;
+  longint queued_samples = 0;
 
   // attempts: one per sector sent, in the order sent
   int attempt_count = 0;
@@ -190,6 +191,9 @@ module retime_engine_tb;
   bit attempt_done [MAX_ATTEMPTS];
   bit attempt_dropped [MAX_ATTEMPTS];
   bit attempt_checked [MAX_ATTEMPTS];
+  // offered whatever the registers hold, and compared only if it ran on its own values
+  bit attempt_config_set [MAX_ATTEMPTS];
+  bit attempt_unchecked [MAX_ATTEMPTS];
   int attempt_epoch [MAX_ATTEMPTS];
   int attempt_beats [MAX_ATTEMPTS];
   int attempt_samples [MAX_ATTEMPTS];
@@ -205,6 +209,7 @@ module retime_engine_tb;
   bit run_finished = 1'b0;
   bit checking = 1'b0;
   bit ready_forced = 1'b0;
+  bit ready_held = 1'b0;
   int driver_attempt = -1;
   int driver_beat = 0;
   bit beat_accepted = 1'b0;
@@ -361,6 +366,8 @@ module retime_engine_tb;
     attempt_done[a] = 1'b0;
     attempt_dropped[a] = 1'b0;
     attempt_checked[a] = 1'b0;
+    attempt_config_set[a] = 1'b0;
+    attempt_unchecked[a] = 1'b0;
     attempt_epoch[a] = -1;
     attempt_beats[a] = 0;
     attempt_samples[a] = 0;
@@ -395,7 +402,7 @@ module retime_engine_tb;
 
   function automatic bit attempt_ready(input int a);
     if (!traffic_enabled || a >= attempt_count || attempt_hold[a]) return 1'b0;
-    if (!config_matches(a) || $realtime < config_quiet_from) return 1'b0;
+    if (!attempt_config_set[a] && (!config_matches(a) || $realtime < config_quiet_from)) return 1'b0;
     if (readback_spacing > 0 && a % readback_spacing == 0)
       for (int b = 0; b < a; b++)
         if (!attempt_dropped[b] && !attempt_checked[b]) return 1'b0;
@@ -565,7 +572,7 @@ module retime_engine_tb;
       fail($sformatf("output beat %017h taken with no sector in flight", got));
     s = attempt_sector[a];
     expected = output_beats[sector_output_first[s] + output_beat];
-    if (got !== expected)
+    if (got !== expected && !attempt_unchecked[a])
       fail($sformatf("sector %0d (attempt %0d) output beat %0d of %0d: expected %017h, got %017h",
                      s, a, output_beat, sector_output_beats[s], expected, got));
     attempt_output_started[a] = 1'b1;
@@ -576,9 +583,13 @@ module retime_engine_tb;
     if (out_tlast) begin
       attempt_done[a] = 1'b1;
       attempt_done_time[a] = $realtime;
-      sectors_matched++;
       attempt_last_cycle[a] = channel_cycles;
-      note($sformatf("sector %0d (attempt %0d) matched, %0d beats", s, a, output_beat));
+      if (attempt_unchecked[a]) begin
+        note($sformatf("sector %0d (attempt %0d) ended unchecked, %0d beats", s, a, output_beat));
+      end else begin
+        sectors_matched++;
+        note($sformatf("sector %0d (attempt %0d) matched, %0d beats", s, a, output_beat));
+      end
       output_attempt++;
       output_beat = 0;
     end
@@ -590,6 +601,7 @@ module retime_engine_tb;
 
   always @(posedge bm_clock) begin
     if (checking) begin
+      check_pulse_quiet();
       if (in_tvalid && in_tready) begin
         note_input_beat();
         if (core_edges_left > 0) begin
@@ -703,7 +715,9 @@ module retime_engine_tb;
     forever begin
       @(posedge bm_clock);
       #3.0;
-      if (ready_forced || output_stall_percent == 0) begin
+      if (ready_held) begin
+        out_tready = 1'b0;
+      end else if (ready_forced || output_stall_percent == 0) begin
         out_tready = 1'b1;
       end else if (long_output_stalls && $urandom_range(0, 1999) == 0) begin
         out_tready = 1'b0;
@@ -800,6 +814,7 @@ module retime_engine_tb;
     int low;
     int high;
     int slip_limit;
+    bit slips_unknown;
     logic [15:0] expected;
     real zeros_due;
 
@@ -825,8 +840,10 @@ module retime_engine_tb;
                && started < cfg_release_time + STATUS_RESTORE;
     zero_allowed = settled < 0 || cfg_zero;
 
+    // a sector that did not run on its own values has no known slip count
     candidates = 1'b0;
     slip_limit = 0;
+    slips_unknown = settled >= 0 && attempt_unchecked[settled];
     low = 0;
     high = 0;
     for (int a = 0; a < attempt_count; a++) begin
@@ -835,6 +852,7 @@ module retime_engine_tb;
       if (attempt_closed[a]) high++;
       if (a > settled) begin
         candidates = 1'b1;
+        if (attempt_unchecked[a]) slips_unknown = 1'b1;
         if (sector_final_slips[attempt_sector[a]] > slip_limit)
           slip_limit = sector_final_slips[attempt_sector[a]];
       end
@@ -865,6 +883,10 @@ module retime_engine_tb;
         if (settled >= 0 && value == expected) allowed = 1'b1;
         if (zero_allowed && value == 0) allowed = 1'b1;
         if (candidates && value <= slip_limit) allowed = 1'b1;
+        if (slips_unknown) begin
+          allowed = 1'b1;
+          exact = 1'b0;
+        end
       end
     endcase
 
@@ -1305,12 +1327,167 @@ module retime_engine_tb;
     note($sformatf("sector %0d (attempt %0d) came out whole after the resets", attempt_sector[next], next));
   endtask
 
-  // clk_bm resets inside a core cycle in which a status counter is enabled
-`ifdef INTERNAL_PROBES
+  // clk_bm reset pulses while output flows
+  localparam int PULSES_PER_CLOCK = 32;
+
   realtime bm_edge_time = 0.0;
+  int quiet_attempt = -1;
+  realtime pulse_time = 0.0;
 
   always @(posedge bm_clock) bm_edge_time = $realtime;
 
+  function automatic string output_buffer_state();
+`ifdef INTERNAL_PROBES
+    return $sformatf(", output buffer write pointer %0d and read pointer %0d",
+                     dut.u_output_fifo.write_pointer, dut.u_output_fifo.read_pointer);
+`else
+    return "";
+`endif
+  endfunction
+
+  // A sector has no output before it has filled its first window or ended, so until then
+  // nothing may leave the block after a pulse and done_irq must stay low.
+  function automatic void check_pulse_quiet();
+    int a;
+    a = quiet_attempt;
+    if (a < 0 || !bm_reset_n) return;
+    if (attempt_closed[a] || attempt_samples[a] >= 1024) begin
+      quiet_attempt = -1;
+      return;
+    end
+    if (out_tvalid && out_tready)
+      fail($sformatf("beat %017h left %0.3f ns after the clk_bm reset pulse, before sector %0d (attempt %0d) could have output%s",
+                     {out_tlast, out_tdata}, $realtime - pulse_time, attempt_sector[a], a, output_buffer_state()));
+    if (done_irq)
+      fail($sformatf("done_irq is high %0.3f ns after the clk_bm reset pulse, before sector %0d (attempt %0d) could have output",
+                     $realtime - pulse_time, attempt_sector[a], a));
+  endfunction
+
+  function automatic real cycle_phase(input realtime moment, input realtime start, input real period);
+    real phase;
+    phase = moment - start;
+    return phase - $floor(phase / period) * period;
+  endfunction
+
+  function automatic bit clear_of_edges(input realtime moment, input realtime core_edge, input real core_period);
+    real bm_phase;
+    real core_phase;
+    bm_phase = cycle_phase(moment, bm_edge_time, BM_PERIOD);
+    core_phase = cycle_phase(moment, core_edge, core_period);
+    return bm_phase > 0.3 && bm_phase < BM_PERIOD - 0.3 && core_phase > 0.3 && core_phase < core_period - 0.3;
+  endfunction
+
+  task automatic select_core_clock(input bit reference);
+    rate_select = reference;
+    switches++;
+    clock_expect = reference ? 2'b10 : 2'b01;
+    clock_valid_from = $realtime + CLOCK_SETTLE;
+    ring_acquire();
+    check_clock_status();
+    ring_release();
+  endtask
+
+  // The pulses run on clk_ref, on clk_ch and on clk_ch 1.5 times slower. The first half on each
+  // clock falls just after a core clock edge and rises just before a clk_bm edge, because that
+  // lets the clk_bm side of the output buffer leave reset earliest against the core side.
+  task automatic bm_pulse_events();
+    int a;
+    for (int b = 1; b < attempt_count; b++) attempt_hold[b] = 1'b1;
+    while (!traffic_enabled) bm_step();
+
+    a = 0;
+    for (int p = 0; p < 3 * PULSES_PER_CLOCK; p++) begin
+      int step;
+      int taken;
+      int best;
+      real period;
+      real offset;
+      real width;
+      real target;
+      real best_miss;
+      real lead;
+      realtime core_edge;
+
+      if (a + 1 >= attempt_count) fail("the bm_reset_pulses run ran out of sectors");
+
+      // clock changes with nothing in flight
+      if (p == PULSES_PER_CLOCK) begin
+        select_core_clock(1'b0);
+      end else if (p == 2 * PULSES_PER_CLOCK) begin
+        select_core_clock(1'b1);
+        channel_period = 1.5 * channel_period;
+        repeat (10) @(posedge clk_ch);
+        select_core_clock(1'b0);
+      end
+
+      // a few beats of the sector taken, and at every other pulse more waiting in the output buffer
+      attempt_hold[a] = 1'b0;
+      taken = $urandom_range(1, 40);
+      while (attempt_output_taken[a] < taken && !attempt_done[a]) bm_step();
+      if (p % 2 == 1) begin
+        ready_held = 1'b1;
+        repeat ($urandom_range(20, 100)) bm_step();
+      end
+      if (attempt_done[a]) fail($sformatf("sector %0d (attempt %0d) ended before its pulse", attempt_sector[a], a));
+
+      // start after a core clock edge, width, and the time from the rise to the next clk_bm edge
+      period = rate_select ? REFERENCE_PERIOD : channel_period;
+      step = p % PULSES_PER_CLOCK;
+      if (step < PULSES_PER_CLOCK / 2) begin
+        offset = 0.3 + 0.25 * step;
+        width = 1.0 + 0.2 * step;
+        target = 0.3;
+      end else begin
+        offset = 0.3 + (period - 0.6) * cycle_phase(step * 0.618034, 0.0, 1.0);
+        width = 1.0 + (BM_PERIOD - 1.0) * ((step * 3) % 8) / 7.0;
+        target = cycle_phase(step * 4.1, 0.0, BM_PERIOD);
+      end
+
+      // of the next core clock edges, the one that brings the rise nearest the target, with
+      // both ends of the pulse 0.3 ns clear of every edge
+      if (rate_select) @(posedge clk_ref);
+      else @(posedge clk_ch);
+      core_edge = $realtime;
+      best = -1;
+      while (best < 0) begin
+        best_miss = NEVER;
+        for (int k = 0; k < 8; k++) begin
+          realtime fall;
+          real miss;
+          fall = core_edge + k * period + offset;
+          if (!clear_of_edges(fall, core_edge, period) || !clear_of_edges(fall + width, core_edge, period)) continue;
+          miss = cycle_phase(bm_edge_time - (fall + width), 0.0, BM_PERIOD) - target;
+          if (miss < 0.0) miss = -miss;
+          if (miss < best_miss) begin
+            best_miss = miss;
+            best = k;
+          end
+        end
+        if (best < 0) offset += 0.1;
+      end
+      #(best * period + offset);
+
+      pulse_time = $realtime;
+      assert_reset(BM);
+      ready_held = 1'b0;
+      attempt_hold[a + 1] = 1'b0;
+      quiet_attempt = a + 1;
+      lead = cycle_phase(bm_edge_time - ($realtime + width), 0.0, BM_PERIOD);
+      note($sformatf("pulse %0d of %0.3f ns, falling %0.3f ns after a core clock edge and rising %0.3f ns before a clk_bm edge, %0d beats of sector %0d taken%s",
+                     p, width, offset, lead, attempt_output_taken[a], attempt_sector[a], output_buffer_state()));
+      #(width);
+      release_reset(BM);
+
+      // the next sector comes out whole
+      while (!attempt_done[a + 1] && !attempt_dropped[a + 1]) bm_step();
+      if (attempt_dropped[a + 1]) fail($sformatf("attempt %0d after pulse %0d was dropped", a + 1, p));
+      a += 2;
+    end
+    for (int b = a; b < attempt_count; b++) attempt_hold[b] = 1'b0;
+  endtask
+
+  // clk_bm resets inside a core cycle in which a status counter is enabled
+`ifdef INTERNAL_PROBES
   task automatic assert_in_core_cycle(input int kind, input string cycle);
     realtime cycle_start;
     real delay;
@@ -1362,9 +1539,221 @@ module retime_engine_tb;
       end
     end
   endtask
+
+  // clk_cfg resets at the core clock edge that copies a configuration write
+  localparam int COPY_RESETS = 6;
+  localparam real COPY_RESET_WIDTH = 2000.0;
+  localparam logic [39:0] RESET_SET = {16'h0000, 8'h32, 16'h0500};
+
+  // configuration sets hold nominal frequency, loop gains and slicer threshold
+  function automatic logic [39:0] register_set(input logic [15:0] values [3]);
+    return {values[0], values[1][7:0], values[2]};
+  endfunction
+
+  function automatic logic [15:0] set_field(input logic [39:0] set, input int index);
+    case (index)
+      0: return set[39:24];
+      1: return {8'h00, set[23:16]};
+      default: return set[15:0];
+    endcase
+  endfunction
+
+  function automatic logic [39:0] with_write(input logic [39:0] set, input int index, input logic [15:0] value);
+    case (index)
+      0: set[39:24] = value;
+      1: set[23:16] = value[7:0];
+      default: set[15:0] = value;
+    endcase
+    return set;
+  endfunction
+
+  function automatic logic [15:0] fresh_value(input int index, input logic [39:0] first, input logic [39:0] second);
+    logic [15:0] value;
+    do value = index == 1 ? 16'($urandom_range(0, 255)) : 16'($urandom);
+    while (value == set_field(first, index) || value == set_field(second, index));
+    return value;
+  endfunction
+
+  function automatic bit whole_set(input logic [39:0] used, input logic [39:0] sets [$]);
+    foreach (sets[i]) if (used === sets[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [39:0] ring_set();
+    return {dut.u_ring_node.nominal_frequency_register, dut.u_ring_node.loop_gains_register,
+            dut.u_ring_node.slicer_threshold_register};
+  endfunction
+
+  function automatic logic [39:0] core_set();
+    return {dut.nominal_frequency, dut.integral_shift, dut.proportional_shift, dut.slicer_threshold};
+  endfunction
+
+  function automatic logic [39:0] sector_set();
+    return {dut.u_sequencer.forward_nominal_frequency, dut.u_sequencer.forward_integral_shift,
+            dut.u_sequencer.forward_proportional_shift, dut.u_sequencer.forward_slicer_threshold};
+  endfunction
+
+  // The core copies at the edge after update_at_core has moved away from update_seen. Both
+  // are sampled at falling edges, because the bench may run before or after the design's
+  // flops within the rising edge's time step.
+  task automatic reset_at_copy(input logic [39:0] written, output realtime hit);
+    while (ring_set() !== written) begin
+      @(posedge cfg_clock);
+      #1.0;
+    end
+    do @(negedge dut.clk_core);
+    while (dut.u_ring_node.update_at_core == dut.u_ring_node.update_seen);
+    @(posedge dut.clk_core);
+    assert_reset(CFG);
+    hit = $realtime;
+  endtask
+
+  task automatic check_copy_edge(input realtime hit, input logic [39:0] sets [$]);
+    @(negedge dut.clk_core);
+    if (!whole_set(core_set(), sets))
+      fail($sformatf("the core copied %010h at the clk_cfg reset, a mix of the written, earlier and reset values",
+                     core_set()));
+`ifdef INTERNAL_CHECKS
+    if (dut.u_ring_node.u_copy_window_check.copy_edge_at != hit)
+      fail("the copy window check in the ring node did not see the copy edge");
+`endif
+  endtask
+
+  task automatic end_copy_reset(input realtime hit);
+    #(hit + COPY_RESET_WIDTH - $realtime);
+    release_reset(CFG);
+    #(COPY_MARGIN);
+    if (core_set() !== RESET_SET)
+      fail($sformatf("the core holds %010h after the clk_cfg reset, expected the reset values %010h",
+                     core_set(), RESET_SET));
+    ring_acquire();
+    read_all_registers();
+    ring_release();
+  endtask
+
+  task automatic cfg_copy_events();
+    int compared;
+`ifndef INTERNAL_CHECKS
+    fail("the cfg_reset_copy test needs a build with INTERNAL_CHECKS and the copy window check bound into the ring node");
+`endif
+    for (int a = 0; a < attempt_count; a++) begin
+      attempt_manual[a] = 1'b1;
+      attempt_hold[a] = 1'b1;
+      attempt_config_set[a] = 1'b1;
+    end
+    while (!traffic_enabled) bm_step();
+
+    // one to three writes back to back, with no sector waiting
+    for (int r = 0; r < COPY_RESETS; r++) begin
+      logic [39:0] sets [$];
+      logic [39:0] state;
+      frame_t frames [$];
+      int order [$];
+      logic [15:0] values [$];
+      realtime started;
+      realtime hit;
+
+      ring_acquire();
+      state = register_set(shadow);
+      sets = {RESET_SET, state};
+      order = {0, 1, 2};
+      order.shuffle();
+      frames = {};
+      for (int w = 0; w <= r % 3; w++) begin
+        logic [15:0] value;
+        value = fresh_value(order[w], state, RESET_SET);
+        frames.push_back(write_frame(8'(order[w]), value));
+        state = with_write(state, order[w], value);
+        sets.push_back(state);
+      end
+      fork
+        ring_send(frames, values, started);
+        begin
+          reset_at_copy(state, hit);
+          check_copy_edge(hit, sets);
+        end
+      join
+      ring_release();
+      note($sformatf("clk_cfg reset at the copy of %0d writes, core copy %010h", frames.size(), core_set()));
+      end_copy_reset(hit);
+    end
+
+    // the same with a sector's first sample inside the reset
+    compared = 0;
+    for (int a = 0; a < attempt_count; a++) begin
+      logic [39:0] sets [$];
+      logic [39:0] state;
+      logic [39:0] own;
+      logic [39:0] used;
+      frame_t frames [$];
+      int order [$];
+      realtime hit;
+
+      wait_sectors_finished(a - 1);
+      own = register_set(sector_config[attempt_sector[a]]);
+      ring_acquire();
+
+      // earlier values of the bench's own, copied before the sector's writes
+      frames = {};
+      for (int i = 0; i < 3; i++) frames.push_back(write_frame(8'(i), fresh_value(i, own, RESET_SET)));
+      ring_exchange(frames);
+      #(CONFIG_MARGIN);
+      state = register_set(shadow);
+      if (core_set() !== state) fail($sformatf("the core holds %010h after the writes of %010h", core_set(), state));
+      sets = {RESET_SET, state};
+
+      // the sector's values one write at a time, each copied on its own, and the reset at the last copy
+      order = {0, 1, 2};
+      order.shuffle();
+      for (int w = 0; w < 3; w++) begin
+        state = with_write(state, order[w], set_field(own, order[w]));
+        sets.push_back(state);
+        frames = {write_frame(8'(order[w]), set_field(own, order[w]))};
+        if (w < 2) begin
+          ring_exchange(frames);
+          repeat (8) @(posedge cfg_clock);
+        end
+      end
+      fork
+        ring_exchange(frames);
+        begin
+          reset_at_copy(state, hit);
+          attempt_hold[a] = 1'b0;
+          check_copy_edge(hit, sets);
+
+          // the sequencer latches the sector's values with its first sample
+          while (!(dut.u_sequencer.accept && dut.u_sequencer.first_sample)) @(negedge dut.clk_core);
+          @(negedge dut.clk_core);
+          if (cfg_reset_n)
+            fail($sformatf("the first sample of sector %0d (attempt %0d) came after the clk_cfg reset",
+                           attempt_sector[a], a));
+        end
+      join
+      ring_release();
+      used = sector_set();
+      if (!whole_set(used, sets))
+        fail($sformatf("sector %0d (attempt %0d) started on %010h, a mix of its own %010h, earlier and reset values",
+                       attempt_sector[a], a, used, own));
+      if (used === own) begin
+        compared++;
+      end else begin
+        attempt_unchecked[a] = 1'b1;
+        note($sformatf("sector %0d (attempt %0d) started on %010h, not its own values, so its output is not compared",
+                       attempt_sector[a], a, used));
+      end
+      end_copy_reset(hit);
+    end
+    wait_sectors_finished(attempt_count - 1);
+    note($sformatf("%0d of %0d sectors started in a clk_cfg reset ran on their own values and were compared",
+                   compared, attempt_count));
+  endtask
 `else
   task automatic status_enable_events();
     fail("the status_enables test needs a build with INTERNAL_PROBES");
+  endtask
+
+  task automatic cfg_copy_events();
+    fail("the cfg_reset_copy test needs a build with INTERNAL_PROBES");
   endtask
 `endif
 
@@ -1385,6 +1774,8 @@ module retime_engine_tb;
       "status_cfg_reset": status_cfg_resets();
       "reset_edges": reset_edge_events();
       "status_enables": status_enable_events();
+      "bm_reset_pulses": bm_pulse_events();
+      "cfg_reset_copy": cfg_copy_events();
       default: ;
     endcase
     scenario_done = 1'b1;
@@ -1494,6 +1885,19 @@ module retime_engine_tb;
         output_stall_percent = 10;
         ring_traffic = 1;
       end
+      "bm_reset_pulses": begin
+        case_name = "resets";
+        shortest_sector = 1200;
+        longest_sector = 2500;
+        case_repeats = 39;
+        output_stall_percent = 50;
+        rate_select = 1'b1;
+      end
+      "cfg_reset_copy": begin
+        case_name = "registers";
+        longest_sector = 3000;
+        case_repeats = 2;
+      end
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("test %s, seed %0d, clk_ch period %0.3f ns", test_name, seed, channel_period));
@@ -1502,7 +1906,10 @@ module retime_engine_tb;
     if (bench_failed) return;
     for (int r = 0; r < case_repeats; r++)
       for (int s = 0; s < sector_total; s++)
-        if (sector_samples[s] >= shortest_sector && sector_samples[s] <= longest_sector) queue_attempt(s);
+        if (sector_samples[s] >= shortest_sector && sector_samples[s] <= longest_sector) begin
+          queue_attempt(s);
+          queued_samples += sector_samples[s];
+        end
     if (attempt_count == 0) fail($sformatf("no sector of case %s holds %0d to %0d samples",
                                            case_name, shortest_sector, longest_sector));
     for (int i = 0; i < 3; i++) shadow[i] = reset_value(i);
@@ -1514,7 +1921,7 @@ module retime_engine_tb;
       run_clock(clk_bm, BM_PERIOD);
       run_clock(clk_cfg, CFG_PERIOD);
       run_clock(scan_clk, SCAN_PERIOD);
-      watchdog(total_samples * 60.0 + 2.0e6);
+      watchdog((queued_samples > total_samples ? queued_samples : total_samples) * 60.0 + 2.0e6);
       drive_input();
       drive_output_ready();
       drive_ring_idle();

@@ -3,6 +3,8 @@ module ring_node #(
 ) (
   input  logic        cfg_clock,
   input  logic        cfg_reset_n,
+  input  logic        config_reset_n,
+  input  logic        both_reset_n,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  ring_out_data,

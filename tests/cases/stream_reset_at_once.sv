@@ -3,6 +3,7 @@ module stream_reset_synchronizer (
   input  logic test_mode,
   input  logic local_reset_n,
   input  logic remote_reset_n,
+  input  logic other_side_reset_n,
   output logic reset_out_n
 );
 
