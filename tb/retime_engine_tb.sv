@@ -231,6 +231,7 @@ module retime_engine_tb;
   bit core_ports_closed = 1'b0;
   realtime core_assert_time = 0.0;
   realtime core_release_time = NEVER;
+  realtime bm_assert_time = -1.0;
   realtime cfg_assert_time = 0.0;
   realtime cfg_release_time = NEVER;
   logic [1:0] clock_expect = 2'b01;
@@ -443,7 +444,15 @@ module retime_engine_tb;
     end
   endtask
 
-  always @(posedge clk_ch) channel_cycles++;
+  realtime channel_edge_time = 0.0;
+  realtime reference_edge_time = 0.0;
+
+  always @(posedge clk_ch) begin
+    channel_cycles++;
+    channel_edge_time = $realtime;
+  end
+
+  always @(posedge clk_ref) reference_edge_time = $realtime;
 
   // resets
 
@@ -466,6 +475,7 @@ module retime_engine_tb;
       end
       BM: begin
         bm_reset_n = 1'b0;
+        bm_assert_time = $realtime;
         input_abandon = 1'b1;
         drop_in_flight();
       end
@@ -504,6 +514,21 @@ module retime_engine_tb;
     endcase
     note({kind == CORE ? "core_reset_n" : kind == BM ? "bm_reset_n" : "cfg_reset_n", " released"});
   endtask
+
+  // the input buffer is empty after a core reset, so in_tready must be high four clk_bm edges
+  // after the release unless another reset has come
+  always @(posedge core_reset_n) begin
+    realtime released;
+    released = $realtime;
+    if (checking && !test_mode) begin
+      repeat (4) @(posedge bm_clock);
+      #0.5;
+      if (core_reset_n && bm_reset_n && core_assert_time < released && bm_assert_time < released
+          && in_tready !== 1'b1)
+        fail($sformatf("in_tready is %b four clk_bm edges after core_reset_n rose at %0.3f ns",
+                       in_tready, released));
+    end
+  end
 
   task automatic pulse_reset(input int kind, input real width, input int unhold);
     reset_moment();
@@ -1069,6 +1094,11 @@ module retime_engine_tb;
     if (sector_total < 8) fail("the reset runs need eight sectors");
     attempt_hold[4] = 1'b1;
     attempt_hold[6] = 1'b1;
+    // the second pass of the case is kept for the short core resets
+    if (kind == CORE) begin
+      if (attempt_count < 2 * sector_total) fail("the reset_core run needs the case twice");
+      for (int a = sector_total; a < attempt_count; a++) attempt_hold[a] = 1'b1;
+    end
     while (!traffic_enabled) bm_step();
 
     // in mid-input, often while the previous sector still drains
@@ -1101,6 +1131,7 @@ module retime_engine_tb;
       ring_acquire();
       check_clock_status();
       ring_release();
+      short_core_resets(sector_total);
     end else begin
       pulse_reset(kind, $urandom_range(100, 400), 6);
     end
@@ -1486,6 +1517,99 @@ module retime_engine_tb;
     for (int b = a; b < attempt_count; b++) attempt_hold[b] = 1'b0;
   endtask
 
+  // core_reset_n pulses of 1 to 6 ns, which end before the clk_bm side of the stream buffers
+  // takes the reset at its second edge
+  int short_pulses = 0;
+
+  function automatic bit clear_of_clock(input realtime moment, input realtime clock_edge, input real period);
+    real phase;
+    phase = cycle_phase(moment, clock_edge, period);
+    return phase > 0.3 && phase < period - 0.3;
+  endfunction
+
+  function automatic bit clear_of_sources(input realtime moment);
+    return clear_of_clock(moment, bm_edge_time, BM_PERIOD) && clear_of_clock(moment, channel_edge_time, channel_period)
+        && clear_of_clock(moment, reference_edge_time, REFERENCE_PERIOD);
+  endfunction
+
+  // both ends of the pulse are kept 0.3 ns clear of the clk_bm, clk_ch and clk_ref edges
+  task automatic short_core_pulse();
+    realtime last_edge;
+    real offset;
+    real width;
+    int tries;
+    @(posedge bm_clock);
+    last_edge = $realtime;
+    offset = 0.3 + (BM_PERIOD - 0.6) * cycle_phase(short_pulses * 0.618034, 0.0, 1.0);
+    width = 1.0 + 5.0 * ((short_pulses * 3) % 8) / 7.0;
+    tries = 0;
+    while (tries < 200 && (!clear_of_sources(last_edge + offset) || !clear_of_sources(last_edge + offset + width))) begin
+      offset += 0.1;
+      if (offset > BM_PERIOD - 0.3) offset -= BM_PERIOD - 0.6;
+      tries++;
+    end
+    if (tries == 200) fail("no moment for a short core reset is clear of the clock edges");
+    #(offset);
+    assert_reset(CORE);
+    #(width);
+    release_reset(CORE);
+    note($sformatf("short core reset %0d of %0.3f ns, falling %0.3f ns after a clk_bm edge",
+                   short_pulses, width, offset));
+    short_pulses++;
+  endtask
+
+  task automatic whole_after_reset(input int a);
+    while (core_edges_left > 0) bm_step();
+    attempt_hold[a] = 1'b0;
+    while (!attempt_done[a] && !attempt_dropped[a]) bm_step();
+    if (attempt_dropped[a]) fail($sformatf("attempt %0d after short core reset %0d was dropped", a, short_pulses - 1));
+    note($sformatf("sector %0d (attempt %0d) came out whole after short core reset %0d",
+                   attempt_sector[a], a, short_pulses - 1));
+  endtask
+
+  // three pulses with nothing in flight, then the held sector
+  task automatic short_resets_between(input int a);
+    wait_sectors_finished(a - 1);
+    repeat (3) begin
+      short_core_pulse();
+      repeat ($urandom_range(10, 40)) bm_step();
+    end
+    whole_after_reset(a);
+  endtask
+
+  // the sector is dropped, and the port discards the rest of its input
+  task automatic short_reset_in_input(input int a);
+    int taken;
+    attempt_hold[a] = 1'b0;
+    taken = $urandom_range(1, sector_input_beats[attempt_sector[a]] - 1);
+    while (attempt_beats[a] < taken) bm_step();
+    short_core_pulse();
+    whole_after_reset(a + 1);
+  endtask
+
+  // the sector is dropped, and the port closes its output with a zero beat
+  task automatic short_reset_in_drain(input int a);
+    int taken;
+    attempt_hold[a] = 1'b0;
+    taken = $urandom_range(1, sector_output_beats[attempt_sector[a]] / 2);
+    while (!(attempt_closed[a] && attempt_output_taken[a] >= taken) && !attempt_done[a]) bm_step();
+    if (attempt_done[a]) fail($sformatf("sector %0d (attempt %0d) ended before its short core reset", attempt_sector[a], a));
+    short_core_pulse();
+    whole_after_reset(a + 1);
+  endtask
+
+  task automatic short_core_resets(input int first);
+    short_resets_between(first);
+    short_reset_in_input(first + 1);
+    short_reset_in_drain(first + 3);
+
+    // the same on clk_ref
+    wait_sectors_finished(first + 4);
+    select_core_clock(1'b1);
+    short_resets_between(first + 5);
+    short_reset_in_input(first + 6);
+  endtask
+
   // clk_bm resets inside a core cycle in which a status counter is enabled
 `ifdef INTERNAL_PROBES
   task automatic assert_in_core_cycle(input int kind, input string cycle);
@@ -1842,7 +1966,15 @@ module retime_engine_tb;
         ring_traffic = 2;
         output_stall_percent = 10;
       end
-      "reset_core", "reset_bm": begin
+      "reset_core": begin
+        case_name = "resets";
+        case_repeats = 2;
+        resend_dropped = 1'b1;
+        input_gap_percent = 5;
+        output_stall_percent = 10;
+        ring_traffic = 1;
+      end
+      "reset_bm": begin
         case_name = "resets";
         resend_dropped = 1'b1;
         input_gap_percent = 5;
