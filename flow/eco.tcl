@@ -364,6 +364,15 @@ foreach name $marker_nets {
 foreach inst $changed {
   add_nets touched $inst
 }
+# A route in a session of its own leaves nets with a non-default rule open
+# where it keeps their wires: the ECO databases of commits 4a4ebe7 and
+# c554167 had 50 and 49 of the 71 clock trunk nets open, which their
+# extraction read as hold and setup misses. Those nets are routed anew.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
