@@ -400,6 +400,26 @@ adjustments. Area is the core.
      - 0 (router check, DRC deck, LVS), 6 slew pins
      - 1,778.36 x 1,183.20 (1.503:1)
      - Reset crossings and the status copy after a clk_cfg reset
+   * - clean checkout, stream reset order and configuration handshake
+     - c554167
+     - ECO stage, opens on the clock trunk nets, not kept
+     - +0.62 (global route)
+     - 0
+     - +0.06 (global route)
+     - 77
+     - 11 router markers
+     - 1,782.96 x 1,183.20 (1.507:1)
+     - Stream reset order and the configuration handshake
+   * - the same checkout moved to the ECO's trunk net route
+     - 62ec2bd
+     - GDS and full sign-off
+     - +0.581
+     - 0
+     - +0.043
+     - not read
+     - 0 (router check, DRC deck, LVS), die area goal missed
+     - 1,782.96 x 1,183.20 (1.507:1)
+     - Stream reset order and the configuration handshake
 
 RTL freeze
 ----------
@@ -443,3 +463,11 @@ reset into the other domain at that domain's clock edges and makes the core
 send its status again after a clk_cfg reset. The tests
 ``status_cfg_reset``, ``reset_edges`` and ``status_enables`` fail before it (record "Reset
 crossings and the status copy after a clk_cfg reset").
+
+Two more failing tests gave the fourth. Commits c156b9e, fe02fc9 and
+c554167 make each side of the stream buffers wait after its own reset until
+the other side is in reset, and carry the configuration to the core through
+a transfer register and a two-phase handshake that a reset of one domain
+alone never touches. The tests ``bm_reset_pulses`` and ``cfg_reset_copy``
+fail before them (record "Stream reset order and the configuration
+handshake").

@@ -10,29 +10,25 @@ sky130hd with six OpenRAM macros, and it carries scan.
 ![routed layout](runs/routed.png)
 
 The last release is **release 1.0** (commit dfb3d84, record "Release 1.0").
-The picture and the figures below come from the build of the reset crossing
-mend: a clean checkout of commit f53a8ab, moved to commit 4a4ebe7 before its
-global route ran again (record "Reset crossings and the status copy after a
-clk_cfg reset", section Layout). Every stage up to the clock tree has the
-same inputs in both commits. `make signoff SIGNOFF_ARGS=--record` built it
-and ran the sign-off. The project's own checks were then run beside it with
-the final database held as built (`make -o`). The mux engine and netlist
-runs failed at first on their bench's old core reset check, which was
-brought in line with the new reset ordering (commit 96a366f) before they
-ran again. The sign-off was run once more with `--record` after
-`signoff/pending` was renewed, which gave `runs/signoff.csv`. `make picture` was run on its final
-database. Rows that name another run take their figures from it.
+The picture and the figures below come from the build of the stream reset
+order and configuration handshake mend: a clean checkout of commit c554167
+ran to the detailed route and was moved to commit 62ec2bd before its ECO
+stage (record "Stream reset order and the configuration handshake", section
+Layout). `make final` built it, `signoff run signoff/retime_engine.toml
+--record` gave `runs/signoff.csv`, and the project's own checks ran beside
+it with the final database held as built (`make -o`). `make picture` was
+run on its final database. Rows that name another run take their figures
+from it.
 
 The design is **not signed off**. The sign-off reads SIGNOFF OPEN on that
-build, with 27 checks passed and electrical open. The router check, the DRC
-deck and LVS are clean, and setup, hold, antennas and clocks pass in all three
-modes on one layout. Six pins of one net in the forward loop's timing
-detector are over the slew limit, the project's clock report misses
-clk_ref insertion by 0.020 ns, and the mux simulation on the final netlist
-sees one short pulse at the slow corner. All three stand in
-`signoff/pending`.
+build, with 27 checks passed and one open: the die is 2,202,200 um2 against
+the goal of 2,200,000 um2, because the mended RTL's cells widened the core
+by 4.6 um at the floorplan's 45% utilization. The goal stands in
+`signoff/pending`. The router check, the DRC deck and LVS are clean, and
+setup, hold, slew, capacitance, antennas and clocks pass in all three modes
+on one layout.
 
-The later commits change only the mux bench, records, the README and
+The later commits change only benches, documents, records, the README and
 `signoff/pending`.
 
 ## Targets and results
@@ -40,27 +36,27 @@ The later commits change only the mux bench, records, the README and
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput, 40,000-sample sector, from its first input beat accepted to its last output beat taken, with both streams at full rate | at most 1.10 cycles per sample | 42,823 cycles, 1.071 | sign-off bench |
-| Cells, planned size | about 35,000 | 33,888 synthesized (with register clock gates) | sign-off size |
-| Outline | about 1.5:1, die at most 2,200,000 um2 | 1.503:1, core 1,778.36 x 1,183.20 um, die 2,196,594 um2 | floorplan, sign-off goals |
-| Starting utilization | 45% | 44.94% of the scan netlist | floorplan |
-| Setup, slow corner, final | not negative | +0.881 ns | sign-off slack |
-| Hold, all modes and corners, final | not negative | +0.058 ns | sign-off slack |
-| Skew per domain, slow corner | at most 0.6 ns | 0.504 ns core, 0.280 ns clk_bm, 0.194 ns clk_cfg routed | clock report |
-| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.488 ns (clk_ch), 3.520 ns (clk_ref, a miss) routed | clock report |
+| Cells, planned size | about 35,000 | 34,156 synthesized (with register clock gates) | sign-off size |
+| Outline | about 1.5:1, die at most 2,200,000 um2 | 1.507:1, core 1,782.96 x 1,183.20 um, die 2,202,200 um2 (a miss) | floorplan, sign-off goals |
+| Starting utilization | 45% | 44.93% of the scan netlist | floorplan |
+| Setup, slow corner, final | not negative | +0.581 ns | sign-off slack |
+| Hold, all modes and corners, final | not negative | +0.043 ns | sign-off slack |
+| Skew per domain, slow corner | at most 0.6 ns | 0.420 ns core, 0.254 ns clk_bm, 0.260 ns clk_cfg routed | clock report |
+| Insertion through the mux, slow corner | at most 3.5 ns at both rates | 3.480 ns (clk_ch), 3.470 ns (clk_ref) routed | clock report |
 | Clock slew at the clock pins, typical | at most 150 ps | within the limit, sign-off clocks passes | sign-off clocks |
-| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; on the final netlist with SDF 5.983 ns (slow) and 5.962 ns (fast) at the mux output, 53 and 54 windows and every done_irq checked. The slow run also saw one low pulse of 0.680 ns on clk_core at 727.5 us, where the stimulus enters test mode (a miss) | mux simulation |
-| Scan flush | every chain | 8 chains (770 x 6, 633, 144), no mismatch | scan check |
+| Mux pulses, 100 switchovers each way | no pulse under 5.5 ns and no lost window | 6.000 ns in RTL; on the final netlist with SDF 5.981 ns (slow) and 5.962 ns (fast) at the mux output, 53 and 54 windows and every done_irq checked. At the entry into test mode with both sources running, which the bench reports without judging, the slow run saw a pulse of 0.666 ns and the fast run 12.436 ns | mux simulation |
+| Scan flush | every chain | 8 chains (770 x 6, 634, 189), no mismatch | scan check |
 | Four-state reset | no unknown control output | none in three release orders | xcheck |
-| Reset crossings | a reset of one domain reaches another only at its clock edges, status kept through a clk_cfg reset | the three tests pass, and fail on the previous resets | reset check |
-| Idle power, estimate | at most 15% of full load | 12.4% with extracted parasitics and propagated clocks | idle power |
+| Reset crossings | a reset of one domain reaches another only at its clock edges, neither side of a stream buffer leaves reset before the other has entered it, nothing the core copies changes in its copy cycle | the five tests pass; each fails on the RTL it was written against | reset check |
+| Idle power, estimate | at most 15% of full load | 12.6% with extracted parasitics and propagated clocks | idle power |
 | Static IR drop, estimate | at most 2% per rail | 0.03% | sign-off ir |
 | Bench coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | sign-off mutants |
-| Router, DRC and LVS | clean | clean; the detailed route's own report keeps one met4 marker at the turned macro's edge that sign-off's router check does not read | sign-off routing, drc, lvs |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off mutants |
+| Router, DRC and LVS | clean | clean | sign-off routing, drc, lvs |
 | Antenna | no net over the ratio | none over | sign-off antenna |
-| Slew, capacitance | within the limits | 6 slew pins over on one net, worst 1.205 ns (a miss); no capacitance pin over | sign-off electrical |
+| Slew, capacitance | within the limits | within the limits, after the ECO stage's repair of 6 slew pins on one net | sign-off electrical |
 | Hand-off views, model against block | within 10 ps | within 1 ps on six arcs | view check |
-| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass with `--record`, electrical open on the 6 slew pins in `signoff/pending` (SIGNOFF FAIL with 25 passed before the pending rows were renewed) | sign-off |
+| Sign-off in three modes | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass with `--record`, goals open on the die area in `signoff/pending` | sign-off |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 view only, so they are estimates.
@@ -71,29 +67,38 @@ Closed: the specification (interface and plan), the bit-exact reference
 model and its own checks, the full RTL at TAPS = 10, the self-checking
 testbench with the sign-off's design, bench, coverage and mutant checks
 passing, the clock mux simulation in RTL and on the engine RTL, the
-four-state reset
-check, constraints for the three modes, the flow from RTL
+four-state reset check, constraints for the three modes, the flow from RTL
 to GDS, and the hand-off views with their check and the integration notes
 (`doc/integration.rst`). `make signoff` builds all of it from a clean
-checkout and runs the whole sign-off on
-one layout in `fast_retry`, `background_retry` and `scan_shift` at the slow
-and fast corners, the project's own checks and the views. The build of commit
-f53a8ab reached its detailed route in 18 minutes at eight threads, and the
-detailed route took 73 minutes there and 87 in the build of 4a4ebe7. RTL freeze is declared
-(Runs, section RTL freeze).
+checkout and runs the whole sign-off on one layout in `fast_retry`,
+`background_retry` and `scan_shift` at the slow and fast corners, the
+project's own checks and the views. The build of commit c554167 reached its
+global route in 22 minutes at eight threads, and the detailed route took
+100 minutes there. RTL freeze is declared (Runs, section RTL freeze).
 
 Closed, each with its record in `runs/`:
 
+- stream reset order: after its own reset each side of the stream buffers
+  waits until the other side is in reset, so no stale beat leaves after a
+  clk_bm or core reset of any width, with a test that fails on the
+  previous RTL (record "Stream reset order and the configuration
+  handshake");
+- the configuration copy: the core copies a transfer register through a
+  two-phase handshake, and a reset of either domain alone never changes
+  what the core copies, with a checker bound into the ring node and a test
+  that fails on the previous RTL (same record). `core_reset_n` and
+  `cfg_reset_n` must be asserted together at power-up;
 - reset crossings: each stream reset asserts into the other domain only at
   that domain's clock edges, and the core sends its status again after a
-  clk_cfg reset, with three bench tests that fail on the previous RTL
-  (record "Reset crossings and the status copy after a clk_cfg reset");
+  clk_cfg reset (record "Reset crossings and the status copy after a
+  clk_cfg reset");
 - the clock tree: gates on the branches that run in idle drive leaf
   buffers, the trunk nets route at twice the width and spacing, the
   balances keep headroom below the latest branch, and the antenna repair
   holds every clock driver in place, so that the routed insertion stays
-  within 3.5 ns and the core skew at 0.418 ns in the build of c956819 (records "Clock tree closure"
-  and "Antenna repair with the clock tree held");
+  within 3.5 ns (3.480 ns in the build of c554167) and the core skew at
+  0.420 ns (records "Clock tree closure" and "Antenna repair with the clock
+  tree held");
 - SRAM read data and setup: every cell on an SRAM port-0 net stands beside
   its pin, the floorplan check bounds those nets at 50 um, the global-route
   repairs leave them unbuffered, and a net that the global route detours
@@ -103,69 +108,59 @@ Closed, each with its record in `runs/`:
   antennas on the detailed wires");
 - antennas: the detailed route repairs antennas on its own wires and routes
   again in the same session, and no net is over the ratio;
-- routing, the DRC deck and LVS: clean in the build of 4a4ebe7. The two met1
-  shorts of the build of c956819 are not there, because the new netlist
-  placed differently, and their cause was not traced. The global route now
-  legalizes the held cells that its repairs resize, since a resized mux gate
-  overlapped its neighbour in the build of f53a8ab;
-- capacitance: none over. Slew was clean in the build of c956819. The global
-  route's slew repair frees the scan-in ports, which the operating SDC
-  holds constant, and estimates the slow corner's wires with the
-  resistance of the PDK's maximum RC rules, which sign-off extracts with.
-  The ECO stage repairs what is left on the extracted wires (record "Slew
-  on the routed wires").
+- routing, the DRC deck, LVS, slew and capacitance: clean in the build of
+  c554167. The detailed route left 11 markers and 6 slew pins, and the ECO
+  stage routed them away. Its route now takes every net with a
+  non-default rule anew, since in the builds of 4a4ebe7 and c554167 it left
+  about 50 clock trunk nets open, which its extraction read as hold and
+  setup misses (record "Stream reset order and the configuration
+  handshake", section Layout).
 
 Open:
 
-- slew: in the build of 4a4ebe7, 6 pins on the net of
-  u_forward_loop/u_detector/_1806_/Y read up to 1.205 ns at ss. The ECO
-  stage resized that driver and its neighbour's, which took the slew pins
-  and the router marker to none and setup to +1.220 ns, but the faster
-  drivers took about 0.11 ns from short paths through those nets and 12
-  endpoints missed hold (-0.079 ns by its extraction). The stage repairs
-  hold only where the routed database misses it, so it handed the routed
-  database on. A hold repair after the wire repair is the next change;
-- clock insertion: clk_ref reaches 3.520 ns against 3.5 ns in the build of
-  4a4ebe7 (3.427 ns in the build of c956819), at u_splice/splice_buffer[13][8];
-- the project's own checks on the build of 4a4ebe7: the mux check in RTL,
-  the engine RTL check, the reset check, the four-state check, the scan
-  flush, the idle-power report, the views and the view check pass, and the
-  clock report fails on the insertion above. The mux simulation on the
-  final netlist with SDF passes at the fast corner and fails at the slow
-  one on a single low pulse of 0.680 ns on clk_core at 727.5 us. The
-  switching part of its stimulus ends about there and the run then sets
-  test_mode while both sources run. The bench means to judge pulses afresh
-  200 ns after that change, but it keeps judging inside those 200 ns. That
-  the pulse comes from the entry into test mode was read from its time
-  only, and the bench was not changed or run again;
-- a weakness found by reading the RTL, not mended: a clk_cfg reset clears
-  the configuration registers at once, and one that falls within the three
-  core cycles in which the core copies a configuration write can leave the
-  core with a mix of written and reset values until the copy after the
-  reset (record "Reset crossings and the status copy after a clk_cfg
-  reset", section Unchecked).
+- the die area goal: 2,202,200 um2 against 2,200,000 um2 in the build of
+  c554167, in `signoff/pending`. The mended RTL added about 2,300 um2 of
+  cells with scan, and the floorplan's 45% utilization widened the core to
+  1,782.96 um. The next floorplan has to take 4.6 um of width back, and
+  that takes a new layout run;
+- the entry into test mode: with both sources running, the mux's output
+  gives a pulse of 0.666 ns at the slow corner in the 200 ns after
+  test_mode rises (12.436 ns at the fast corner). The bench measures that
+  window but does not judge it, as it always meant to, because the
+  specification gives no pulse width for that untimed change (commit
+  20eaef6). Scan entry with the sources stopped, or a rule for it in the
+  integration notes, would close it;
+- the global route of the build of c554167 had an overflow of 77, against
+  28 before, in the band south of the window macros. The detailed route
+  cleared all but 11 markers, and the ECO stage the rest.
 
 Known weaknesses of the project's own checks and of the bench: the mux
 simulation on the netlist has no timing checks, a fixed SRAM read delay and
 one SPEF for both corners, and does not check output stalls or the ring.
 The idle-power figure uses the typical corner and leaves glitches out. The
 view check compares two arcs of each mode's slow model with the block, and
-checks the fast models for their ports only. Six mutants of the sign-off's
-draw survive the bench, three of the 30 (14, 23, 27) and three of the 20 in
-control logic (98, 105, 107). Mutant 23 leaves the first stage of the
-clk_bm stream reset without its own reset, which only releases the ports
-one edge earlier after a clk_bm reset, and 105 inverts a bit of the status
-settle counter's increment and still counts to 24 in 24 steps. A
-side-by-side simulation over every bench run, made on the draw before the
-reset crossing change, found that five survivors of that draw change no
-output port and that 107 only releases the core clock one clk_ref cycle
-earlier after a core reset, and that the bench barely checks where the
-splice point lands (adding 64 to the splice phase difference changed no
-output port). It was not repeated on the new draw. The reset tests check
-moves between clock edges only in zero-delay simulation and never assert a
-core reset inside the first clk_bm edge's setup window, and the new rules on
-reset timing (closing beat within five clk_bm cycles, overlapping resets,
-slower clocks) have no test.
+checks the fast models for their ports only. Seven mutants of the
+sign-off's draw survive the bench, three of the 30 (14, 19, 29) and four of
+the 20 in control logic (97, 105, 106, 108). 19 (the core side's stream
+reset flag stuck at 1) is hidden by the mux, which restarts the core clock
+after a core reset later than the clk_bm side enters its stream reset. 105
+(the raw clk_cfg reset left out of `config_clear_n`) changes only whether a
+sector starting in a clk_cfg reset that follows a core reset within about
+100 ns runs on the old or the reset values, both allowed. 106 inverts a bit
+of the status settle counter's increment and still counts to 24 in 24
+steps. 108 only restarts the core clock one clk_ref cycle earlier after a
+core reset. 14, 29 and 97 were not examined on this draw. The reset tests
+check moves between clock edges only in zero-delay simulation, keep their
+pulses 0.3 ns clear of clock edges, and vary only the clk_ch period, so the
+new bounds on `in_tready` after a short clk_bm reset, on the status
+registers after a clk_cfg reset and on the write latency are derived from
+the RTL and not simulated at their limits. No test covers a configuration
+write during a core reset, or core and clk_cfg resets together. In
+zero-delay simulation the previous ring node never made a mixed copy, so
+that test fails on it only through the bound checker. The bench fails on
+the netlist that the mutant check builds, with no mutant active and random
+starting values, for two of eight seeds (a setting that sign-off's runs do
+not use, and under which the RTL passes); the cause was not traced.
 
 ## Using the repository
 
@@ -194,7 +189,7 @@ run --early` on it, and writes and checks the early hand-off views
 | `make signoff_run` | the sign-off alone into `build/signoff/full` |
 | `make clock_report` | skew, insertion by segment and scan chain ends of a database (`CLOCK_REPORT_DB`, `CLOCK_REPORT_CORNER`) |
 | `make idle_power` | idle against full-load power of a database, by clock branch and unit (`POWER_DB`, `POWER_SPEF`) |
-| `make reset_check` | the bench's reset crossing tests, with checks inside the design (`RESET_ARGS=--broken` runs them on the previous resets and must fail) |
+| `make reset_check` | the bench's five reset tests, with checks inside the design (`RESET_ARGS="--broken previous"`, `unordered` or `cleared` runs them on an older copy and must fail) |
 | `make mux_netlist_check` | the clock mux simulation on the final netlist with SDF at the slow and fast corners |
 | `make mux_engine_check` | the same stimulus on the engine RTL |
 | `make views` | hand-off views of the final database in `build/views` |
